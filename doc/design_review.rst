@@ -1,0 +1,154 @@
+===========================
+Malachite-SCR design review
+===========================
+
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it.
+Each finding below is a fault shown with a worked case.
+DR-1 to DR-12 come from that review, and DR-13 to DR-17 from a second review of the plan after the first fixes.
+The fix column gives the rule as it stands in the Malachite-SCR specification.
+The last two columns name the test or run that covers the fix and whether it has been run.
+Bench runs are named by their case file in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 14 8
+
+   * - Label
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - serious
+     - Subchannels 1 to 15 share one delay, a slope of 328 LSB per bin against subchannel 0, and have no steps among themselves.
+       The loop compared the measured phase step with P(q+1) - P(q), so it drove every phase to P(1) and put a step of 28 x 328 LSB (about 50 degrees) on 14 clean boundaries.
+     - The phase error is taken against P(q+1) - P(q) - 28 S(q) modulo a turn, and the slope error against S(q+1) - S(q).
+     - ``common_slope``
+     - not yet run
+   * - DR-2
+     - serious
+     - The measured gain step is a log2 ratio, but it was compared with the linear difference of the U2.14 entries.
+       At G(0) = 1.0 and a true ratio of 1.5 the loop settled at 1.585 (0.47 dB off), and at G = 2.0 it settled at 2.585 instead of 3.0 (1.3 dB).
+     - The gain error is taken against log2 G(q+1) - log2 G(q) and clamped, and the gain saturates within U2.14.
+     - ``gain_ratio``
+     - not yet run
+   * - DR-3
+     - serious
+     - At a boundary, pair (s, 0) read phase and slope in cycle 2 while pair (s-1, 15) read gain in cycle 3 from the same register.
+       One pair in 16 took another subchannel's coefficients.
+     - One coefficient register per subchannel, read by both lanes' multipliers and phase paths in the same cycle.
+       Its load is fixed by DR-15.
+     - ``workload`` on the RTL and on the routed netlist, ``gaps``
+     - not yet run
+   * - DR-4
+     - serious
+     - Seven rotator directions per stage were seven carry-propagate adds of about 1.75 ns each, about 12 ns against a 5.85 ns stage.
+     - Directions are computed three per stage, each group registered one stage before the x/y group that uses it.
+       The x/y groups run 3, 3, 3, 3 and 2 iterations in R5 to R9.
+     - placed timing report, per rotator stage at the slow corner with scan flops, OCV and uncertainty
+     - not yet run
+   * - DR-5
+     - serious
+     - After one update (flag at 1) a core reset alone cleared the core's last-seen flag and bypass came back, and after two updates it did not.
+       A ``ring_update`` in the first ring cycle after a core reset could toggle the flag back before the core saw it, so the update was lost or kept depending on the clock phase.
+       ``rst_ring_n`` in the core's sampling cycle left a mix of old and default bits.
+       The status path had the same faults.
+     - Each reset is synchronized into the other domain, and a receiver ignores a side that is in reset.
+       After either reset the sender toggles once more with stable data, and the receiver takes its last-seen flag from its settled synchronizer.
+       Completed by DR-14 and DR-17.
+     - ``core_reset``, ``ring_reset``, ``both_resets``, with each reset released in each cycle of a handshake, a ring access in the first cycle after it, and several clock phases
+     - not yet run
+   * - DR-6
+     - serious
+     - After reset, pair 0 read slots 1 to 7 that had never been written (unknown in simulation, stale in silicon) and updated entry 1.
+       Counting those slots as invalid instead raised the alarm after every reset.
+       A long frame was found only at position 256, after pair 0's update.
+     - Each slot is empty, filling, good or bad, and ``rst_n`` empties all of them.
+       An update needs every slot to hold a correct frame, only bad slots raise the alarm, and the input waits for the first ``ch_sof``.
+       Refined by DR-13.
+       A frame found long only at position 256 does not cancel a pair whose write came earlier, because that pair's words were taken before the end under a checked ``ch_sub``.
+     - ``first_blocks``, four-state reset simulation
+     - not yet run
+   * - DR-7
+     - serious
+     - With subchannel 5 muted, pair 4's lower power was 0 and log2 had no value.
+       Entry 5 ran to the U2.14 ceiling, entry 6 to its floor, and entries 7 to 15 followed, leaving ten live subchannels at -84 dB or less.
+     - A pair with either edge power below the power floor from the ring is not updated and clears its lock flag.
+       The gain error is clamped.
+     - ``muted``
+     - not yet run
+   * - DR-8
+     - minor
+     - The start rule gave cycle 256 of frame 6 for pair 14, which an 8-bit frame position never reaches, or which wraps into pair 13's run.
+     - Starts are placed on an 11-bit block position and listed in full.
+     - start-position assertion in every bench run
+     - not yet run
+   * - DR-9
+     - minor
+     - A short frame 7 moved pair 0's start to 12 cycles before pair 14 finished, so the loop got 52 cycles and the RTL had no rule for it.
+     - A start that comes fewer than 128 cycles after the previous accepted start is dropped, and the pair waits one block.
+       The loop writes at a fixed 184 cycles after the start.
+     - ``frame_errors``
+     - not yet run
+   * - DR-10
+     - minor
+     - The stage and input budgets used plain-flop figures.
+       With scan flops a stage has 5.85 ns and the input path 1.7 ns.
+     - The budgets are restated with ``sg13g2_sdfrbpq_1`` figures.
+     - placed timing report at the slow corner with scan flops
+     - not yet run
+   * - DR-11
+     - minor
+     - SRAM input hold was read at an 8 ps clock slew and left out ``DIN``.
+       At a tree's slew ``ADDR`` needs 0.92 to 1.16 ns and ``DIN`` 1.07 to 1.20 ns at the slow corner, so about 212 inputs need about two delay cells each.
+     - Hold on the SRAM inputs is budgeted with delay cells.
+     - placed timing report, hold at both corners after the clock tree with the count of hold cells
+     - not yet run
+   * - DR-12
+     - minor
+     - The gap between the SRAMs in each row was given without halos.
+       With 30 um halos it is about 174 um.
+     - Restated.
+     - floorplan check in CI (pin sides, keep-outs)
+     - not yet run
+   * - DR-13
+     - serious
+     - A slot counted as good from its frame's ``ch_sof``, before the frame had been checked.
+       Pair 14, and pair 6 in the same way, could then update the table from history words that were stale or never written, and an error found later in the frame did not stop the write.
+     - A slot becomes good only when its frame ends correctly.
+       Validity is decided once at the start, with the current slot tested as filling or through its ``prev_good`` bit.
+       An error event between the start and the write cancels the pair.
+     - ``first_blocks``, ``frame_errors``
+     - not yet run
+   * - DR-14
+     - serious
+     - The extra toggle after a reset could reach a receiver that had not yet seen the reset end.
+       The receiver absorbed it into its last-seen flag and never acted on it, so the core kept a stale control word or the ring side a stale status.
+     - After a reset the receiver settles its flag synchronizer and then raises a ready level, which crosses back to the sender.
+       The sender makes its extra toggle only once it sees ready.
+     - ``core_reset``, ``ring_reset``, ``both_resets``
+     - not yet run
+   * - DR-15
+     - serious
+     - The coefficient register loaded at the edge after the pair with j = 15, from the subchannel predicted by the pair counter.
+       After an early ``ch_sof`` the prediction was the next subchannel of the old frame, so subchannel 0 of the new frame was corrected with another subchannel's coefficients.
+     - An alignment stage (R2) lets the register load at the end of C1 of the j = 0 pair itself, from entry 0 when that pair carries ``ch_sof``.
+       The latency becomes 11 cycles (10 at 12 iterations).
+     - ``frame_errors``, ``bypass_freeze``, latency assertion in every bench run
+     - not yet run
+   * - DR-16
+     - serious
+     - The shifted loop errors were cut to whole table LSBs.
+       With a shift gain of k an error below 2^k LSB gave no update, so a loop stopped short by up to 2^k - 1 LSB (at k = 7 a slope error of 127 LSB per bin, about 22 degrees at bin 31).
+     - Each table value carries 7 fraction bits below its 16-bit value, so every shift from 0 to 7 keeps the whole error.
+     - ``small_steps``
+     - not yet run
+   * - DR-17
+     - serious
+     - The control shadow had an asynchronous reset.
+       ``rst_ring_n`` asserted while the running core sampled the shadow could give the core a corrupt word.
+     - The crossing source registers (the shadow and the core status register) have no asynchronous reset.
+       They hold through a reset and take their defaults synchronously when it ends.
+     - ``ring_reset``, ``both_resets``
+     - not yet run

@@ -1,0 +1,941 @@
+===========================
+Malachite-SCR specification
+===========================
+
+Malachite-SCR removes the gain, phase and delay steps between neighboring subchannels of one beam before the switch.
+The channelizer splits each beam into 16 subchannels of 32 bins, and the separate down-conversion and routing paths leave a step at every subchannel boundary.
+The block measures each step on the edge bins that overlap at the boundary, filters it in first-order loops, and corrects every bin in two lanes with a fixed latency.
+It is hardened as one flat IHP SG13G2 block, ``scr``, clocked at 140 MHz, with four two-port 256 x 32 SRAMs.
+The processor chip carries four copies, one per beam port.
+
+The port list, the ring protocol and the outcome of every request that can meet another are given in the Malachite-SCR interface specification.
+This document fixes the function, the formats and the physical plan.
+The Python reference model implements every rule below bit for bit, and the RTL matches it bit for bit and, where a cycle is stated, cycle for cycle.
+
+
+Overview
+========
+
+Each cycle the channelizer delivers one pair of bins (two complex samples).
+A frame is 256 valid pairs, 16 pairs for each of the 16 subchannels, and one frame arrives every 256 cycles without backpressure.
+The input stage registers the pair, counts its position in the frame and checks the frame markers.
+The capture stage writes the four bins at each edge of every subchannel into four history SRAMs, which hold the newest 8 frames.
+Once every 8 frames the correlator reads each of the 15 adjacent pairs of subchannels from the histories and accumulates the cross-products and the edge powers.
+The loop unit turns these sums into phase, slope and gain errors and updates one entry of a 16-entry table.
+The table loads one coefficient register at the start of every subchannel, and two correction lanes apply its gain, phase and slope to the even and the odd bin of every pair.
+A daisy-chained register ring on its own clock sets the loop gains and modes and reads the status.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Module
+     - Instance
+     - Function
+   * - ``scr_input``
+     - ``u_input``
+     - input flops, positions, frame markers, slot states, alarm, correlator starts
+   * - ``scr_capture``
+     - ``u_capture``
+     - history writes of the edge bins
+   * - ``scr_hist_ram``
+     - ``u_hist_ue``, ``u_hist_uo``, ``u_hist_le``, ``u_hist_lo``
+     - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with read-data flops
+   * - ``scr_corr``
+     - ``u_corr``
+     - cross-product and power sums of one adjacent pair
+   * - ``scr_loop``
+     - ``u_loop``
+     - vectoring CORDIC, log2, loop filters, lock flags, table writes
+   * - ``scr_table``
+     - ``u_table``
+     - 15 table entries, prefetch, gain compensation, coefficient register
+   * - ``scr_lane``
+     - ``u_lane0`` (even bins), ``u_lane1`` (odd bins)
+     - gain multiply, phase ramp, rotator, rounding
+   * - ``scr_ring``
+     - ``u_ring``
+     - ring segment, control shadow, status copy, crossings
+   * - ``scr_sync``, ``scr_reset_sync``, ``scr_clock_gate``
+     -
+     - two-flop synchronizer, reset synchronizer, wrapper of ``sg13g2_slgcp_1``
+
+Constants and the sizing parameter live in the package ``scr_pkg``.
+``ROT_ITERATIONS`` sets the number of rotator iterations in the lanes.
+It is 14 by default, and 12 to 14 are accepted.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 7.14 ns (140 MHz)
+     - every unit except the ring side of ``scr_ring``
+   * - ``clk_ring``
+     - 50 ns (20 MHz)
+     - ring segment, shadow, status copy, ``sts_*``. Asynchronous to ``clk``.
+   * - both, in scan shift
+     - 40 ns (25 MHz)
+     - ``shift`` mode with ``scan_en`` = 1 and ``scan_mode`` = 1
+
+The block has two modes for timing, ``func`` and ``shift``.
+
+``rst_n`` resets the core domain and ``rst_ring_n`` the ring domain.
+Both are active low and asserted asynchronously.
+Each reset passes through an ``scr_reset_sync`` in its own domain and through a second one in the other domain.
+A reset synchronizer clears at once and releases after two rising edges of its clock.
+With ``scan_mode`` = 1 it passes the raw reset so that the flops stay controllable in test.
+Every flop has an asynchronous active-low reset from the synchronized reset of its domain, except the two crossing source registers (the control shadow and the core status register, see Clock domains and crossings).
+
+The minimum length of each reset is 150 ns, which is 3 ``clk_ring`` cycles or 21 ``clk`` cycles.
+Every flop with a reset clears at assertion, so the length is set by the clocked logic that must see the reset in both domains.
+That logic is the reset synchronizers in both domains, the ready synchronizers, and the extra toggle that a sender may be waiting to make.
+Each of these is a two-flop chain, and each must hold its reset value through two rising edges of its own clock so that a waiting sender drops its ready level and starts again after the reset.
+At an unknown phase two ``clk_ring`` edges can take two periods, and one more period covers a release that falls in the resolution window of the first stage.
+``clk`` is seven times faster and never sets the length.
+
+While a domain is in reset its input ports take nothing and its outputs are 0.
+A reset of one domain alone returns that domain to its defaults while the other keeps running.
+What the other domain then sees is set by the crossings.
+
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Quantity
+     - Format
+     - Scale
+   * - I and Q samples
+     - 16-bit two's complement
+     -
+   * - gain G
+     - U2.14, unsigned 16-bit
+     - 16384 is unity
+   * - phase P
+     - 16-bit fraction of a turn, modulo 2^16
+     - 65536 is one turn
+   * - slope S
+     - 16-bit signed fraction of a turn per bin
+     -
+   * - stored G, P, S
+     - 23 bits, the 16-bit value followed by 7 fraction bits
+     - P modulo 2^23, S signed
+   * - CORDIC angle z
+     - signed, 2^-20 turn per LSB
+     -
+   * - log2 value
+     - Q6.12, unsigned
+     - 4096 is one octave
+
+The lanes, the loop and the status read the 16-bit value of an entry, which is the stored value shifted right by 7 (arithmetic for S).
+The CORDIC angle table is ``ATAN[i] = round(atan(2^-i) / (2 pi) * 2^20)`` for i = 0 to 15, which gives
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
+
+In the formulas below all arithmetic is on exact integers, ``>>>`` is an arithmetic shift (floor), ``sext16(v)`` is v modulo 2^16 read as a signed 16-bit value, and ``bitlen(v)`` is the number of bits of v for v >= 0 and of ``~v`` for v < 0.
+
+
+Input and frame tracking
+========================
+
+The input flops register ``ch_valid``, ``ch_sof``, ``ch_sub`` and ``ch_data`` with no logic ahead of them.
+C1 is the cycle in which the input flops hold a pair, and every cycle rule below counts from it.
+A cycle with ``ch_valid`` = 0 is invalid and advances nothing.
+
+After ``rst_n`` the input is unsynchronized.
+The first valid pair with ``ch_sof`` = 1 synchronizes it, and that pair and every later valid pair are counted.
+Pairs that arrive before it are not counted or captured, and the lanes pass them unchanged with the normal latency.
+
+Position ``pos`` (8 bits) is 0 for a pair with ``ch_sof`` = 1 and the previous counted pair's position plus 1 (modulo 256) otherwise.
+A pair carries index ``j = pos mod 16`` within subchannel ``s = pos >> 4``, and bins ``b = 2j`` (even, lane 0) and ``2j + 1`` (odd, lane 1).
+The frame counter ``w`` (3 bits) is set to 0 by the first ``ch_sof`` after reset and incremented modulo 8 by every later ``ch_sof``.
+A position that wraps to 0 without a ``ch_sof`` keeps ``w``.
+The block position ``bpos = {w, pos}`` (11 bits) places a pair within a block of 8 frames.
+
+Three marker errors are checked.
+Each is an error event in C1 of the pair that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Error
+     - Condition
+     - Frame charged
+   * - subchannel
+     - a counted pair has ``ch_sub`` different from ``s``
+     - current frame
+   * - frame length
+     - a valid ``ch_sof`` whose previous counted pair did not have ``pos`` = 255
+     - the frame that ends
+   * - missing start
+     - a counted pair without ``ch_sof`` follows a pair with ``pos`` = 255
+     - current frame, which keeps ``w``
+
+The first ``ch_sof`` after reset ends no frame and cannot raise the frame length error.
+The coefficients of a pair always follow the counted position, never ``ch_sub``.
+
+Slots
+-----
+
+Each frame count ``w`` has a slot that records whether the history words written under it form a correct frame.
+A slot is in one of four states, and it also keeps one bit ``prev_good``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Meaning
+   * - empty
+     - nothing has been written since ``rst_n``
+   * - filling
+     - the current frame is being written and no error has been found
+   * - good
+     - the frame ended at ``pos`` = 255 with no error
+   * - bad
+     - an error was found in the frame
+
+``rst_n`` sets every slot to empty and every ``prev_good`` to 0.
+A valid ``ch_sof`` that starts frame ``w_new`` first closes the frame that ends (``w_old``).
+That slot becomes good if the frame had no error and its last counted pair had ``pos`` = 255, and bad otherwise (a slot that is already bad stays bad).
+Then ``prev_good[w_new]`` takes 1 if slot ``w_new`` was good and 0 otherwise, and slot ``w_new`` becomes filling.
+An error charged to the current frame sets its slot to bad at once, and the slot stays bad until it is refilled.
+Slot changes take effect at the end of C1 of the pair that causes them.
+
+The alarm is sticky.
+It is set whenever a slot goes from filling to bad, and it is cleared only by ``alarm_clear`` from the ring or by ``rst_n``.
+If the clear and a slot turning bad fall on the same edge, the alarm stays set.
+The frame error count (8 bits, saturating at 255) counts the same events, so a ``ch_sof`` that closes a short frame while the new pair shows a subchannel error adds 2.
+An empty slot never raises the alarm.
+
+
+Edge capture and histories
+==========================
+
+Pairs with ``j`` = 14 and 15 carry the upper edge of a subchannel (bins 28 to 31), and pairs with ``j`` = 0 and 1 the lower edge (bins 0 to 3).
+Every counted pair on an edge writes its even bin to the even history and its odd bin to the odd history of that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - History
+     - Writes
+     - Contents
+   * - ``u_hist_ue``
+     - ``j`` = 14, 15, even bin
+     - bins 28 and 30
+   * - ``u_hist_uo``
+     - ``j`` = 14, 15, odd bin
+     - bins 29 and 31
+   * - ``u_hist_le``
+     - ``j`` = 0, 1, even bin
+     - bins 0 and 2
+   * - ``u_hist_lo``
+     - ``j`` = 0, 1, odd bin
+     - bins 1 and 3
+
+The address is ``{w[2:0], s[3:0], j[0]}`` and the data word is ``{Q[15:0], I[15:0]}`` of the bin.
+The write enable, address and data are registered, so the SRAM takes the write at the end of C2.
+Each SRAM therefore holds 16 subchannels x 2 bins x 8 frames.
+
+``scr_hist_ram`` uses port A to write (``A_MEN`` = ``A_WEN`` = write enable and not ``scan_mode``, ``A_REN`` = 0) and port B to read (``B_MEN`` = ``B_REN`` = read enable and not ``scan_mode``, ``B_WEN`` = 0).
+``A_DLY`` and ``B_DLY`` are tied to 1, both bit masks to all ones and every BIST input to 0.
+Read data are registered by 32 flops placed at the ``B_DOUT`` pins, so a read address presented in one cycle gives data in the flops two cycles later.
+The macro has no conflict handling between its ports, and the schedule below keeps reads and writes of one address apart in correct frames.
+SRAM contents are not cleared by reset, and the slot states keep unwritten words out of the sums.
+
+
+Correlator
+==========
+
+Adjacent pair q (0 to 14) compares the upper edge of subchannel q with the lower edge of subchannel q+1, bin 28+k against bin k for k = 0 to 3, over the 8 slots.
+Pair q starts at a fixed block position, and its start happens in C1 of the counted pair whose ``bpos`` equals it.
+That cycle is called ``t_start`` below.
+A start that comes fewer than 128 cycles after the previous accepted start is dropped, and the pair waits for the next block.
+
+.. list-table:: Correlator starts
+   :header-rows: 1
+   :widths: 10 15 10 10 20 35
+
+   * - q
+     - ``bpos``
+     - ``w``
+     - ``pos``
+     - ``16q + 18``
+     - current slot test
+   * - 0
+     - 32
+     - 0
+     - 32
+     - 18
+     - filling
+   * - 1
+     - 304
+     - 1
+     - 48
+     - 34
+     - filling
+   * - 2
+     - 576
+     - 2
+     - 64
+     - 50
+     - filling
+   * - 3
+     - 848
+     - 3
+     - 80
+     - 66
+     - filling
+   * - 4
+     - 1120
+     - 4
+     - 96
+     - 82
+     - filling
+   * - 5
+     - 1392
+     - 5
+     - 112
+     - 98
+     - filling
+   * - 6
+     - 1664
+     - 6
+     - 128
+     - 114
+     - filling
+   * - 7
+     - 1936
+     - 7
+     - 144
+     - 130
+     - filling
+   * - 8
+     - 160
+     - 0
+     - 160
+     - 146
+     - filling
+   * - 9
+     - 432
+     - 1
+     - 176
+     - 162
+     - filling
+   * - 10
+     - 704
+     - 2
+     - 192
+     - 178
+     - filling
+   * - 11
+     - 976
+     - 3
+     - 208
+     - 194
+     - filling
+   * - 12
+     - 1248
+     - 4
+     - 224
+     - 210
+     - filling
+   * - 13
+     - 1520
+     - 5
+     - 240
+     - 226
+     - filling
+   * - 14
+     - 1792
+     - 7
+     - 0
+     - 242
+     - ``prev_good``
+
+The starts follow ``start(q) = (256 (q mod 8) + 16 (q + 2)) mod 2048``.
+Sorted, they are at least 128 apart, so in correct frames every pair is accumulated once per block and no start is dropped.
+Pair q's newest words are written by position 16q + 17 (plus the write cycle) and its oldest are overwritten from position 16q + 14 of the next frame with the same ``w``.
+Every read of pair q falls between the two, so a correct frame never reads and writes one address in the same cycle.
+
+Slot validity
+-------------
+
+A start is valid when every slot holds a complete, correct frame for the words that pair q reads.
+Validity is decided once, on the slot states held in cycle ``t_start`` + 1, so it includes the changes made by the start pair itself (for pair 14, whose start pair carries the ``ch_sof``, the close of the frame that ends and the new ``prev_good``).
+The start is valid when both of these hold:
+
+- every slot other than the current slot ``w`` is good
+- for the current slot, if ``pos`` >= 16q + 18 at the start (pair q's words were written in this frame) the slot is filling, and otherwise ``prev_good[w]`` = 1
+
+In the fixed schedule pairs 0 to 13 use the first test and pair 14 the second, as the table shows.
+After ``rst_n`` with correct frames from the first ``ch_sof`` on, the first valid start of every pair falls in the second block (frames 8 to 15).
+
+Sums
+----
+
+The sums are formed from the history words of pair q as they stand at ``t_start``.
+For slot v (0 to 7) and k (0 to 3), u is bin 28+k of subchannel q and l is bin k of subchannel q+1, each as ``I + jQ``::
+
+    C_k  = sum over v of conj(u) * l
+           re = uI*lI + uQ*lQ,  im = uI*lQ - uQ*lI     (36-bit signed each)
+    Pu   = sum over v, k of uI^2 + uQ^2                (37-bit unsigned)
+    Pl   = sum over v, k of lI^2 + lQ^2                (37-bit unsigned)
+
+Bin 28+k is read from ``u_hist_ue`` for even k and ``u_hist_uo`` for odd k, at ``{v, q, k >> 1}``.
+Bin k is read from ``u_hist_le`` for even k and ``u_hist_lo`` for odd k, at ``{v, q+1, k >> 1}``.
+The correlator has one complex multiplier (four real 16 x 16 multipliers).
+For each of the 32 bin pairs it forms the cross-product in one cycle and both powers in the next, so a pair takes 64 cycles.
+The sums are final by ``t_start`` + 70.
+
+
+Loop unit
+=========
+
+The loop unit takes the sums of pair q and writes entry q+1 of the table in cycle ``W = t_start + 184`` exactly.
+The table flops hold the new values from W + 1.
+The control values that the loop uses (shift gains, power floor, freeze) are those in force in cycle W.
+Entries q and q+1 are read as they stand in cycle W.
+Only the loop writes the table, and the previous write comes no later than ``t_start`` + 56, so any read between ``t_start`` + 64 and W gives the same values.
+
+Normalization
+-------------
+
+The eight values ``re(C_k)`` and ``im(C_k)`` share one shift.
+With ``m`` the largest ``bitlen`` among them, ``sh = max(0, m - 17)``, and each value becomes ``v >>> sh``, which fits 18-bit signed.
+
+Vectoring CORDIC
+----------------
+
+Each normalized ``(x, y) = (re, im)`` for k = 0 to 3 is vectored to the x axis::
+
+    z = 0
+    if x < 0: x, y, z = -x, -y, 2^19
+    for i in 0 .. 15:
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+    psi_k = ((z + 8) >> 4) mod 2^16
+
+Each right-hand side uses the x and y of the previous iteration.
+``psi_k`` is the measured phase of bin k of the boundary in 16-bit turn units.
+
+Log2
+----
+
+The log2 of a positive integer v of up to 37 bits is formed from a 65-entry table with linear interpolation::
+
+    n    = bitlen(v) - 1
+    f16  = (((v << 47) >> n) >> 31) & 0xFFFF       16 bits below the leading one
+    idx  = f16 >> 10
+    r    = f16 & 1023
+    T[i] = round(log2(1 + i/64) * 4096)            i = 0 .. 64, T[64] = 4096
+    L    = T[idx] + (((T[idx+1] - T[idx]) * r) >> 10)
+    log2(v) = n * 4096 + L
+
+Measured steps
+--------------
+
+The phase step and the slope step are the least-squares line through the four bin phases, taken relative to ``psi_0`` to avoid the wrap::
+
+    e1    = sext16(psi_1 - psi_0)
+    e2    = sext16(psi_2 - psi_0)
+    e3    = sext16(psi_3 - psi_0)
+    sigma = ((-e1 + e2 + 3*e3) * 6554) >>> 16
+    phi   = (psi_0 + (((4*e1 + e2 - 2*e3) * 6554) >>> 16)) mod 2^16
+
+Errors
+------
+
+Let ``G0``, ``P0``, ``S0`` be the 16-bit values of entry q and ``G1``, ``P1``, ``S1`` those of entry q+1.
+Entry 0 is fixed at G = 16384, P = 0 and S = 0, and every entry is referenced to it.
+The lanes apply phase ``P + S b`` at bin b, so after correction bin 28+k of subchannel q and bin k of subchannel q+1 differ by the measured step plus ``P(q+1) - P(q) - 28 S(q) + (S(q+1) - S(q)) k``.
+The errors are the corrected steps::
+
+    e_p = sext16(phi + P1 - P0 - 28*S0)
+    e_s = clamp(sigma + S1 - S0, -32768, 32767)
+    e_g = clamp(((log2(Pl) - log2(Pu)) >>> 1) + log2(G1) - log2(G0), -4096, 4095)
+
+The phase error is taken modulo a turn.
+The gain error compares log2 values, so the loop settles at the true amplitude ratio at every entry gain.
+
+Power floor
+-----------
+
+A pair whose edge power is too small for a measurement is not updated.
+If ``Pu`` or ``Pl`` is 0, or ``Pu < F * 65536``, or ``Pl < F * 65536`` (F is the ``power_floor`` field), lock flag q is cleared and the table is not written.
+This holds whether or not freeze is set.
+
+Updates and lock
+----------------
+
+Otherwise lock flag q is set to 1 when ``|e_p| < 256``, ``|e_s| < 64`` and ``|e_g| < 256``, and to 0 otherwise.
+Unless freeze is in force, the stored values of entry q+1 (``P1x``, ``S1x``, ``G1x``, 23 bits each) are updated with the shift gains ``kp``, ``ks`` and ``kg`` (0 to 7)::
+
+    P1x = (P1x - (e_p << (7 - kp))) mod 2^23
+    S1x = clamp(S1x - (e_s << (7 - ks)), -2^22, 2^22 - 1)
+    G1x = clamp(G1x - ((G1 * e_g) >>> (5 + kg)), 128, 2^23 - 1)
+
+The 7 fraction bits keep every shifted error, so the loops have no dead zone at any shift gain.
+The gain stays between 1 LSB and the top of U2.14.
+The three fields of an entry are written in the same cycle.
+With freeze the lock flags are still evaluated and the table holds.
+
+Cancellation
+------------
+
+The whole pair has no effect (no write, lock flags unchanged) if its start was not valid, or if an error event occurs in any cycle from ``t_start`` + 1 to W inclusive.
+An error found after the start therefore stops an update that rests on a frame later found to be wrong.
+
+The lock flags ``lock[0]`` to ``lock[14]`` are 0 after ``rst_n`` and change only in cycle W of their pair.
+``sts_lock`` reports their AND through the status crossing.
+
+
+Table and coefficient register
+==============================
+
+The table has 16 entries.
+Entry 0 is the constant G = 16384, P = 0, S = 0 and has no flops.
+Entries 1 to 15 hold G, P and S as three 23-bit registers each, reset to G = 16384 << 7, P = 0 and S = 0.
+Each entry's registers sit behind their own ``scr_clock_gate``, enabled by the write to that entry.
+
+The lanes take the gain with the rotator's gain compensation folded in::
+
+    K  = product over i < ROT_ITERATIONS of sqrt(1 + 2^(-2i))
+    C  = round(65536 / K)
+    Gc = (G * C + 32768) >> 16
+
+C is 39797 for both 12 and 14 iterations, so unit gain gives Gc = 9949.
+
+One coefficient register holds Gc, P, S and the bypass bit for the current subchannel.
+Let T be C1 of a counted pair with j = 0 of subchannel s.
+At the end of T the register is loaded as follows:
+
+- if that pair has ``ch_sof`` = 1 (s = 0), from entry 0
+- otherwise from entry s as it stands after every table write of a cycle up to T - 3 (a write in cycle W is seen exactly when W <= T - 3)
+
+The table prefetches the entry of the predicted next subchannel, which is one more than the subchannel of the most recent counted pair.
+The bypass bit is the bypass in force for the pair in T, including a pending value that takes force at that pair's ``ch_sof``.
+All 16 pairs of the subchannel use the register, and both lanes read it in the same cycle, so a pair never mixes the coefficients of two subchannels.
+The register stays one register in the RTL.
+The flow clones it after global placement by load position and keeps a record of the clones.
+The status reads the 16-bit values of the entry selected by ``table_index`` directly from the table.
+
+
+Correction lanes
+================
+
+Lane 0 corrects the even bin and lane 1 the odd bin of every pair.
+For one bin (I, Q) at bin b with coefficients Gc, P and S::
+
+    mx    = (I * Gc) >>> 12                 2 fraction bits
+    my    = (Q * Gc) >>> 12
+    theta = (P + S * b) mod 2^16
+    qd    = (theta[15:14] + theta[13]) mod 4
+    z     = sext14(theta[13:0]) * 16
+
+A pre-rotation by ``qd`` quarter turns gives the start point ``(x, y)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40
+
+   * - ``qd``
+     - ``(x, y)``
+   * - 0
+     - ``(mx, my)``
+   * - 1
+     - ``(-my, mx)``
+   * - 2
+     - ``(-mx, -my)``
+   * - 3
+     - ``(my, -mx)``
+
+The rotator then runs ``ROT_ITERATIONS`` iterations and rounds::
+
+    for i in 0 .. N-1:
+        d = +1 if z >= 0 else -1
+        x, y, z = x - d*(y >>> i), y + d*(x >>> i), z - d*ATAN[i]
+    out_i = sat16(rhe(x))
+    out_q = sat16(rhe(y))
+
+    rhe(v) = (v >> 2) + 1   if (v & 3) > 2, or (v & 3) == 2 and bit 2 of v is 1
+    rhe(v) = v >> 2         otherwise
+
+``rhe`` rounds half to even on the 2 fraction bits and ``sat16`` clamps to -32768 to 32767.
+x and y fit 21-bit signed.
+With bypass, and for pairs before the first ``ch_sof``, the output is the input I and Q unchanged, through the same stages.
+``sw_valid``, ``sw_sof`` and ``sw_sub`` carry the pair's own ``ch_valid``, ``ch_sof`` and ``ch_sub``.
+
+Stages
+------
+
+A pair sampled from the ``ch_*`` pins at rising edge n is held by the following registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 40 38
+
+   * - Register
+     - Edge
+     - Data path
+     - Angle path
+   * - R1
+     - n
+     - input flops at the west pins
+     - bin index and pass flag formed in C1
+   * - R2
+     - n+1
+     - alignment
+     - coefficient register
+   * - R3
+     - n+2
+     - gain multiply, partial products
+     - theta
+   * - R4
+     - n+3
+     - final add, quadrant pre-rotation (x0, y0)
+     - z and directions 0 to 2
+   * - R5 to R9
+     - n+4 to n+8
+     - rotator groups of 3, 3, 3, 3 and 2 iterations, each using directions registered one stage earlier
+     - next three directions
+   * - R10
+     - n+9
+     - round half to even, saturate
+     -
+   * - R11
+     - n+10
+     - output flops at the east pins
+     -
+
+The alignment register R2 lets a pair with ``ch_sof`` load entry 0 into the coefficient register before the lanes read it.
+Each rotator iteration is a full carry-propagate add, and its direction is the sign of one, so a stage holds three iterations (see Budgets at the slow corner) and the directions run one stage ahead of the x/y groups.
+A 16 x 16 multiply nearly fills a period at the slow corner, so it takes two stages.
+
+The latency from the ``ch_*`` pins to the ``sw_*`` pins is 11 cycles at ``ROT_ITERATIONS`` = 14, for every value, mode and bin.
+At 12 iterations the rotator has four groups of 3, the output flops are R10 and the latency is 10 cycles.
+At 13 iterations the groups are 3, 3, 3, 3 and 1, and the latency is 11 cycles.
+All three are within the limit of 12 cycles in the statement of work.
+
+
+Ring registers
+==============
+
+Each copy holds a 72-bit segment of the ring.
+``ring_update`` moves the low 32 bits of the segment into the control shadow, and ``ring_capture`` loads the segment with the status word.
+The protocol is given in the Malachite-SCR interface specification, section Ring protocol.
+
+.. list-table:: Control word (segment bits 31 to 0 at ``ring_update``)
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Bits
+     - Field
+     - Default
+     - Function
+   * - 15:0
+     - ``power_floor`` (F)
+     - 1
+     - pairs with an edge power below F x 65536 are not updated
+   * - 18:16
+     - ``kg``
+     - 2
+     - gain shift, 0 to 7
+   * - 21:19
+     - ``kp``
+     - 2
+     - phase shift, 0 to 7
+   * - 24:22
+     - ``ks``
+     - 2
+     - slope shift, 0 to 7
+   * - 25
+     - ``freeze``
+     - 0
+     - the table holds
+   * - 26
+     - ``bypass``
+     - 0
+     - the lanes pass the input unchanged
+   * - 27
+     - ``alarm_clear``
+     - 0
+     - clears the alarm once, when the word takes force
+   * - 31:28
+     - ``table_index``
+     - 0
+     - table entry reported in the status
+
+The default control word is 0x00920001.
+Segment bits 71 to 32 are ignored at ``ring_update``.
+
+.. list-table:: Status word (segment bits 71 to 0 at ``ring_capture``)
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Bits
+     - Field
+     - Contents
+   * - 15:0
+     - slope S
+     - 16-bit value of entry ``table_index``
+   * - 31:16
+     - phase P
+     - 16-bit value of entry ``table_index``
+   * - 47:32
+     - gain G
+     - 16-bit value of entry ``table_index``, without gain compensation
+   * - 55:48
+     - frame error count
+     -
+   * - 56
+     - alarm
+     -
+   * - 71:57
+     - ``lock[14:0]``
+     - bit 57 is ``lock[0]``
+
+The default status word has G = 16384 and every other field 0 (0x000000400000000000).
+
+
+Clock domains and crossings
+===========================
+
+The ring segment, the shadow, the status copy and ``sts_*`` are clocked by ``clk_ring``.
+Everything else is clocked by ``clk``.
+Two transfers cross between them, each as held data with a toggle flag, and every flag and reset crosses through ``scr_sync`` (two flops).
+The two clocks are declared asynchronous to each other, and the held data are stable for longer than the flag takes to cross.
+
+Control, ring to core
+---------------------
+
+At ``ring_update`` the shadow (32 bits) takes the control word and the control flag toggles.
+The core samples the shadow when its synchronized copy of the flag changes, and the sampled word takes force at the next frame start by the control-apply rule (Malachite-SCR interface specification, section Control-apply rule).
+The new bypass is applied from the coefficient register load of the ``ch_sof`` pair, and the loop reads freeze, the shift gains and the power floor in its write cycle, so a control change never splits a subchannel or a table write.
+
+Status, core to ring
+--------------------
+
+The core publishes a snapshot of its status at every frame start.
+A publish loads the core status register (72 bits) and toggles the status flag at the same edge.
+Two toggles of the status flag are never less than 64 ``clk`` cycles apart, so the ring side sees every toggle, and a publish that would come sooner waits.
+The ring side loads the status copy from the status register when its synchronized copy of the flag changes, and ``sts_lock`` and ``sts_alarm`` are loaded from the same word at the same edge.
+The publish cycle and the contents of a publish are given in the Malachite-SCR interface specification, section Status publishing.
+
+Resets across the crossings
+---------------------------
+
+The shadow and the core status register have no asynchronous reset.
+They hold their value through a reset and are loaded with their defaults synchronously when the reset of their own domain ends.
+A reset in the middle of a transfer therefore never changes data that the other domain is sampling.
+
+A receiver ignores the flag and the data of a sender that is in reset, as seen through its own copy of the sender's reset.
+After its own reset ends, or after the sender's reset ends, a receiver waits 3 cycles of its clock for its flag synchronizer to settle.
+It then takes the synchronized flag as its last-seen flag without acting on it and raises a ready level.
+The ready level crosses back to the sender through an ``scr_sync`` whose flops are held in reset while either side is in reset.
+After any reset of either side, the sender makes exactly one extra toggle once it sees ready = 1, with its data stable and current.
+For the control path the extra toggle sends the shadow as it stands.
+A ``ring_update`` in the same cycle makes a single toggle that serves both.
+For the status path the extra toggle sends the status register as it stands (the default word after a core reset, the last publish otherwise) and follows the 64-cycle spacing.
+A new reset of either side during this sequence starts it again.
+After any reset the core therefore holds the current shadow and the ring side the current status, whatever the history of toggles and the phase of the clocks.
+
+The sequence is complete within the bounds below, counted from the end of the later reset.
+Each synchronizer is counted at three edges of its clock (two stages and one edge for the first stage to resolve).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Path
+     - Steps
+     - Bound
+   * - control
+     - release in the ring domain 3, ready synchronizer 3 and extra toggle 1 (``clk_ring`` edges), then flag synchronizer 3 and sample 1 (``clk`` edges).
+       The core side's release, settle and ready take 7 ``clk`` edges and fit within the release in the ring domain.
+     - 8 ``clk_ring`` cycles (400 ns) to pending
+   * - status
+     - release in the ring domain 3, settle 3 and ready 1 (``clk_ring`` edges), ready synchronizer 3, toggle 1 and up to 64 of spacing (``clk`` edges), then flag synchronizer 3, copy 1 and ``sts_*`` 1 (``clk_ring`` edges)
+     - 22 ``clk_ring`` cycles (1,100 ns) to ``sts_*``
+
+The pending control then takes force at the next ``ch_sof``.
+
+
+Test and clock gating
+=====================
+
+The block has full scan with muxed scan flops (``sg13g2_sdfrbpq_1``) in eight chains.
+Chains 0 to 6 are on ``clk`` and chain 7 is on ``clk_ring``.
+The flow stitches them by location and never ends a chain on the first stage of a synchronizer.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread, and the flow rewires both.
+With ``scan_mode`` = 1 the reset synchronizers pass the raw resets and every SRAM has ``MEN`` low.
+
+``scr_clock_gate`` wraps ``sg13g2_slgcp_1`` with ``GATE`` on the enable and ``SCE`` on ``scan_en``, so every gated flop shifts in scan.
+Clock gates are placed on the correlator, the loop unit, each of the 15 table entries and the ring registers.
+The lanes run every cycle and are not gated.
+
+
+Floorplan
+=========
+
+The outline is a rectangle of about 1.6:1 at 52% starting utilization.
+The size follows from the cell estimate below.
+
+.. list-table:: Size estimate
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Flops
+     - Cells
+   * - input and capture
+     - 140
+     - 900
+   * - correlator
+     - 650
+     - 6,500
+   * - loop unit
+     - 350
+     - 3,500
+   * - table
+     - 900
+     - 2,500
+   * - two lanes
+     - 1,300
+     - 14,000
+   * - ring and crossings
+     - 250
+     - 1,000
+   * - total
+     - 3,600
+     - 28,000 to 31,000
+
+At 64 um2 per scan flop and about 10 um2 per other cell the cells take about 0.49 mm2.
+The four SRAMs (702.83 x 136.97 um each) take 0.385 mm2.
+At 52% the core is about 1.68 mm2, which at 1.6:1 is about 1,640 x 1,025 um.
+A margin of 20 um on each side for the pins gives a die of about 1,680 x 1,065 um.
+The cell count and the die size are set at the first synthesis and fixed at RTL freeze.
+
+.. list-table:: SRAM placement
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Pins face
+   * - ``u_hist_ue``
+     - north-west
+     - R0
+     - south
+   * - ``u_hist_uo``
+     - north-east
+     - R0
+     - south
+   * - ``u_hist_le``
+     - south-west
+     - MX
+     - north
+   * - ``u_hist_lo``
+     - south-east
+     - MX
+     - north
+
+The SRAM pins thus face the core, and histories of the same parity face each other across it.
+Every SRAM has a 30 um halo.
+In each row the corners leave a gap of about 174 um (1,640 - 2 x 702.83 - 2 x 30) for the north and south pins.
+Between the rows a band of about 691 um (1,025 - 2 x 136.97 - 2 x 30) holds the logic.
+
+The band runs west to east with the data.
+The input flops sit at the west pins, the two lanes lie side by side toward the east, and the output flops sit at the east pins.
+The table, the loop unit and the correlator are placed in the middle of the band between the address pins of the SRAMs.
+The read-data flops of each SRAM are placed at its ``B_DOUT`` pins, and the ring logic sits by the north pins.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``ch_valid``, ``ch_sof``, ``ch_sub``, ``ch_data``, ``clk``, ``rst_n``
+     - 72
+     - along the band, ``clk`` and ``rst_n`` at the center
+   * - east
+     - ``sw_valid``, ``sw_sof``, ``sw_sub``, ``sw_data``
+     - 70
+     - along the band
+   * - north
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in``, ``ring_update``, ``ring_capture``, ``ring_out``, ``sts_lock``, ``sts_alarm``
+     - 8
+     - in the gap between the north SRAMs
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - in the gap between the south SRAMs
+
+Signals are routed on Metal1 to Metal5.
+The power grid uses Metal1 rails along the cell rows, horizontal Metal5 straps and vertical TopMetal1 straps, and the TopMetal1 straps are the block's supply pins.
+Metal5 straps run across each SRAM and join its vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).
+TopMetal2 is not drawn and belongs to the chip.
+Static IR drop stays within 3% of the supply on each rail, measured from the TopMetal1 pins.
+
+
+Clocking
+========
+
+``clk`` enters at the center of the west edge and feeds one tree for the core.
+The input flops and the output flops are leaves of this tree at the west and east pins, and their skew counts against the port budgets.
+The correlator, the loop unit, the table entries and the ring registers hang below their clock gates, which are placed next to the logic they gate.
+Everything else, the lanes included, hangs on ungated branches.
+The clock pins of the SRAMs (``A_CLK``, ``B_CLK``) are on the tree, and the hold of the SRAM inputs is met with delay cells.
+``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
+
+
+Budgets at the slow corner
+==========================
+
+The targets of the statement of work apply at the slow corner (1.08 V, 125 C) with OCV, and hold also at the fast corner.
+Setup uncertainty is 3% of the period (0.21 ns for ``clk``) and hold uncertainty 50 ps.
+Scan flops (``sg13g2_sdfrbpq_1``) have 0.41 to 0.46 ns clock to Q and 0.31 to 0.38 ns setup at this corner, and the budgets use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - Path
+     - Derivation (ns)
+     - Left for logic and wire
+   * - ``ch_*`` to input flops
+     - 7.14 - 4.64 input delay - 0.21 uncertainty - 0.35 setup - 0.21 driving cell
+     - about 1.7 ns
+   * - output flops to ``sw_*``
+     - 7.14 - 3.20 output delay - 0.21 - 0.45 clock to Q
+     - about 3.3 ns
+   * - SRAM read to read-data flops
+     - 7.14 - 0.21 - 5.3 x 1.05 access with OCV - 0.35
+     - about 1.0 ns
+   * - one stage
+     - (7.14 - 0.21 - 0.43 - 0.35) / 1.05
+     - about 5.85 ns
+   * - SRAM input hold
+     - ``ADDR`` 0.92 to 1.16 and ``DIN`` 1.07 to 1.20 at a tree's clock slew, about 0.4 at the fast corner
+     - about two delay cells on each of about 212 SRAM inputs
+
+The 1.7 ns of the input path are needed for the wire from the pins, so no logic sits ahead of the input flops.
+A rotator stage of three iterations at about 1.75 ns each fits the 5.85 ns stage.

@@ -1,0 +1,753 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+import time
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from scr_model import (CLOCK_FIRST_EDGE, CLOCK_PERIOD, CONTROL_WINDOW, EXTRA_CONTROL_WINDOW, EXTRA_STATUS_WINDOW,
+                       LATENCY, RING_PERIOD, STATUS_READY_WINDOW, STATUS_WINDOW, Block, Control, core_time)
+from scr_stimulus import (Impairment, Spectrum, common_slope_impairments, frame_pairs, random_impairments)
+
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
+
+# two ring cycles between any decision and the window in which a crossing may land
+MARGIN = 2 * RING_PERIOD
+RECEIVER_QUIET = 200000
+PUBLISH_GAP = 64 * CLOCK_PERIOD
+DRIVE_DELAY = CLOCK_PERIOD // 4
+
+# the testbench keeps a ring op busy for 73 ring cycles plus its drive delay
+OP_SPACING = 522
+OP_SHIFT = (3650000, 3700000)
+OP_CAPTURE = (50000, 100000)
+RESET_LINES = 21
+
+# a frame start after a reset release waits until the status handshake and the 64-cycle
+# spacing after its extra toggle are over
+SETTLE_LINES = 215
+LEAD_LINES = 24
+LEAD_PAIRS = 220
+
+# the first control write keeps clear of the bits a ring still in reset would drop
+FIRST_WRITE = 60
+PHASES_NS = (0.0, 6.2, 13.3, 19.9, 27.5, 33.3, 41.0, 48.8)
+
+
+# timing rules, shared by the traffic emitter (predicted windows) and the check of a model run
+
+@dataclass
+class Window:
+    path: str
+    kind: str
+    low: int
+    high: int
+    release: int = None
+
+
+def release_time(line):
+    return core_time(line) + DRIVE_DELAY
+
+
+def extend_to_next_extra(window, extras):
+    later = [extra for extra in extras if extra.release is not None and extra.release >= window.low - MARGIN]
+    return min(later, key=lambda extra: extra.release).high + MARGIN if later else math.inf
+
+
+def control_protection(windows, reset_times):
+    extras = [window for window in windows if window.kind == 'extra']
+    intervals = []
+    for window in windows:
+        low, high = window.low - MARGIN, window.high + MARGIN
+        hit = any(low <= time <= high for time in reset_times)
+        near = window.kind == 'normal' and any(extra.release - MARGIN <= window.high
+                                               and window.low <= extra.high + MARGIN for extra in extras)
+        if hit or near:
+            high = max(high, extend_to_next_extra(window, extras))
+        intervals.append((low, high))
+    return intervals
+
+
+def status_protection(windows, reset_times):
+    extras = [window for window in windows if window.kind == 'extra']
+    intervals = []
+    for window in windows:
+        low, high = window.low - MARGIN, window.high + MARGIN
+        if window.kind == 'normal':
+            for extra in extras:
+                if extra.release - MARGIN <= window.high and window.low <= extra.high + MARGIN:
+                    # the ring side cannot act on a toggle before its settle count after a release
+                    low = max(window.low, extra.release + RECEIVER_QUIET) - MARGIN
+                    high = max(high, extra.high + MARGIN)
+            if any(window.low - MARGIN <= time <= window.high + MARGIN for time in reset_times):
+                high = max(high, extend_to_next_extra(window, extras))
+        intervals.append((low, high))
+    return intervals
+
+
+def inside(time, intervals):
+    return any(low <= time <= high for low, high in intervals)
+
+
+def check_run(record):
+    problems = []
+    crossings = [Window(c.path, c.kind, c.low, c.high, c.release) for c in record.crossings]
+    resets = [time for time, domain, level, line in record.reset_edges]
+
+    control = control_protection([c for c in crossings if c.path == 'control'], resets)
+    for time in record.applies:
+        if inside(time, control):
+            problems.append(f'frame start applied at {time} ps lies in a control crossing window')
+
+    status = [c for c in crossings if c.path == 'status']
+    status_intervals = status_protection(status, resets)
+    for time in record.captures:
+        if inside(time, status_intervals):
+            problems.append(f'status capture at {time} ps lies in a status crossing window')
+
+    # after a ring reset the copy holds its reset value until the extra toggle lands
+    extras = [c for c in status if c.kind == 'extra']
+    for time, domain, level, line in record.reset_edges:
+        if domain == 'ring' and level:
+            later = [extra for extra in extras if extra.release >= time]
+            end = min(later, key=lambda extra: extra.release).high + MARGIN if later else math.inf
+            for capture in record.captures:
+                if time <= capture <= end:
+                    problems.append(f'status capture at {capture} ps before the copy is restored')
+
+    # publishes around a reset wait for the status handshake: a request while it ends is
+    # ambiguous, and a held publish whose snapshot moves with the handshake time protects the
+    # captures until the next status transfer has landed
+    held = []
+    for ready in (c for c in crossings if c.path == 'ready'):
+        asserted = max((t for t, domain, level, line in record.reset_edges if not level and t < ready.release),
+                       default=-math.inf)
+        for request, cycle, value in record.publishes:
+            request_time = core_time(request)
+            if ready.low - MARGIN <= request_time <= ready.high + PUBLISH_GAP + MARGIN:
+                problems.append(f'frame start of cycle {request} requests a publish while the status handshake ends')
+            elif core_time(cycle + 1) > asserted and request_time < ready.low - MARGIN:
+                first = max(request, (ready.low - MARGIN - CLOCK_FIRST_EDGE) // CLOCK_PERIOD)
+                last = (ready.high + MARGIN - CLOCK_FIRST_EDGE) // CLOCK_PERIOD + 1
+                if any(record.snapshots.get(other, value) != value for other in range(first, last + 1)):
+                    later = [c.high for c in status if c.low > ready.high]
+                    held.append((ready.low - MARGIN, min(later, default=math.inf) + MARGIN))
+    for time in record.captures:
+        if inside(time, held):
+            problems.append(f'status capture at {time} ps reads a publish held by a reset')
+
+    for kind, line, start, end, word in record.ops:
+        span = (start - MARGIN, start + 73 * RING_PERIOD + MARGIN)
+        for time, domain, level, reset_line in record.reset_edges:
+            if domain != 'ring':
+                continue
+            if kind == 2 and not level and span[0] <= time <= span[1]:
+                problems.append(f'ring reset during the status read of line {line}')
+            if kind == 2 and level and start - 4 * RING_PERIOD <= time <= start + RING_PERIOD + MARGIN \
+                    and reset_line != line:
+                problems.append(f'status read of line {line} is near a ring reset release')
+            if kind == 1 and level and end - 6 * RING_PERIOD - MARGIN <= time <= end:
+                problems.append(f'ring reset release at the update of line {line}')
+            if kind == 1 and level and start - 4 * RING_PERIOD <= time <= start + 3 * RING_PERIOD and word & 15:
+                problems.append(f'control write of line {line} loses low bits after a ring reset')
+    return problems
+
+
+# stimulus plan
+
+@dataclass
+class Plan:
+    name: str
+    seed: int
+    spectrum: Spectrum
+    frames: int
+    ops: dict = field(default_factory=dict)
+    resets: list = field(default_factory=list)
+    pins: set = field(default_factory=set)
+    shapes: dict = field(default_factory=dict)
+    gap_rate: float = 0.0
+    gap_junk: bool = False
+    pinned: bool = False
+    tail: int = 40
+
+    def op(self, line, kind, word=0):
+        self.ops[line] = (kind, word)
+        return line
+
+    def reset(self, domain, start, length=RESET_LINES):
+        self.resets.append((domain, start, length))
+        return start + length
+
+
+def grid_line(first_sof, frame, offset):
+    return first_sof + 256 * frame + offset
+
+
+class Emitter:
+    # builds the line stream of a plan and holds back every frame start that would land in a
+    # crossing window of a planned ring op or reset
+    def __init__(self, plan):
+        self.plan = plan
+        self.rng = random.Random(plan.seed * 7919 + 1)
+        resets = []
+        self.core_down = []
+        windows = []
+        ready = []
+        status_extras = []
+        for domain, start, length in plan.resets:
+            resets += [release_time(start), release_time(start + length)]
+            if domain in ('core', 'both'):
+                self.core_down.append((start, start + length + 1))
+        for release in self._releases():
+            windows.append(Window('control', 'extra', release + EXTRA_CONTROL_WINDOW[0],
+                                  release + EXTRA_CONTROL_WINDOW[1], release))
+            ready.append((release + STATUS_READY_WINDOW[0], release + STATUS_READY_WINDOW[1]))
+            status_extras.append(Window('status', 'extra', release + EXTRA_STATUS_WINDOW[0],
+                                        release + EXTRA_STATUS_WINDOW[1], release))
+        self.captures = []
+        for line, (kind, word) in plan.ops.items():
+            edge = core_time(line)
+            if kind == 1:
+                windows.append(Window('control', 'normal', edge + OP_SHIFT[0] + CONTROL_WINDOW[0],
+                                      edge + OP_SHIFT[1] + CONTROL_WINDOW[1]))
+            else:
+                self.captures.append((edge + OP_CAPTURE[0], edge + OP_CAPTURE[1]))
+        self.resets = resets
+        self.control_intervals = control_protection(windows, resets)
+        self.ready = ready
+        self.status_extras = status_extras
+
+    def _releases(self):
+        down = {'core': [], 'ring': []}
+        for domain, start, length in self.plan.resets:
+            for name in (('core', 'ring') if domain == 'both' else (domain,)):
+                down[name].append((start, start + length))
+        releases = []
+        for name, other in (('core', 'ring'), ('ring', 'core')):
+            for start, end in down[name]:
+                if not any(low <= end < high for low, high in down[other]):
+                    releases.append(release_time(end))
+        return sorted(set(releases))
+
+    def _core_ignores(self, line):
+        return any(start <= line <= end for start, end in self.core_down)
+
+    def sof_allowed(self, line):
+        if self._core_ignores(line):
+            return True
+        apply = core_time(line + 2)
+        if inside(apply, self.control_intervals):
+            return False
+        request = core_time(line + 1)
+        for low, high in self.ready:
+            if low - MARGIN <= request <= high + PUBLISH_GAP + MARGIN:
+                return False
+        publish = Window('status', 'normal', apply + STATUS_WINDOW[0], apply + STATUS_WINDOW[1])
+        intervals = status_protection(self.status_extras + [publish], self.resets)[-1:]
+        return not any(inside(low, intervals) or inside(high, intervals) for low, high in self.captures)
+
+    def build(self):
+        plan = self.plan
+        lines = [[0, 0, 0, 0, 0, 0, 0, 0] for _ in range(LEAD_LINES)]
+        pairs = frame_pairs(plan.spectrum.frame())[256 - LEAD_PAIRS:]
+        frame = -1
+        self.first_sof = None
+        self.sof_lines = []
+        pins = sorted(plan.pins)
+        frames = len(plan.pins) if plan.pinned else plan.frames
+        while frame < frames or pairs:
+            line = len(lines)
+            if pins and line == pins[0]:
+                pins.pop(0)
+                pairs = []
+            if not pairs:
+                if frame + 1 >= frames and not (pins and pins[0] > line):
+                    break
+                next_pairs = self._frame(frame + 1)
+                waiting = pins and pins[0] - line < len(next_pairs) and pins[0] != line
+                waiting = waiting or (plan.pinned and line not in plan.pins)
+                if waiting or (line not in plan.pins and not self.sof_allowed(line)):
+                    lines.append(self._idle())
+                    continue
+                frame += 1
+                pairs = next_pairs
+                self.sof_lines.append(line)
+                if self.first_sof is None:
+                    self.first_sof = line
+            sof, sub, data = pairs.pop(0)
+            lines.append([0, 1, 1, 1, int(sof), sub, data, 0])
+            while plan.gap_rate and self.rng.random() < plan.gap_rate:
+                lines.append(self._idle())
+        lines.extend([0, 1, 1, 0, 0, 0, 0, 0] for _ in range(plan.tail))
+
+        for domain, start, length in plan.resets:
+            for line in range(start, start + length):
+                if domain in ('core', 'both'):
+                    lines[line][1] = 0
+                if domain in ('ring', 'both'):
+                    lines[line][2] = 0
+        for line, (kind, word) in plan.ops.items():
+            lines[line][0] = kind
+            lines[line][7] = word
+        return lines
+
+    def _frame(self, frame):
+        pairs = frame_pairs(self.plan.spectrum.frame())
+        shape = self.plan.shapes.get(frame)
+        return shape(pairs) if shape else pairs
+
+    def _idle(self):
+        if not self.plan.gap_junk:
+            return [0, 1, 1, 0, 0, 0, 0, 0]
+        rng = self.rng
+        return [0, 1, 1, 0, int(rng.random() < 0.1), rng.randrange(16), rng.getrandbits(64), 0]
+
+
+def schedule_ops(plan, first_sof, start, end, words):
+    # places ring ops on a regular frame grid at offsets that keep clear of every window
+    line = start
+    placed = []
+    for kind, word in words:
+        while line < end and not 40 <= (line - first_sof) % 256 <= 225:
+            line += 1
+        if line >= end:
+            break
+        plan.op(line, kind, word)
+        placed.append(line)
+        line += OP_SPACING
+    return placed
+
+
+# shapes of frames with marker errors
+
+def short_frame(length):
+    return lambda pairs: pairs[:length]
+
+
+def long_frame(extra):
+    return lambda pairs: pairs + [(False, 0, data) for sof, sub, data in pairs[:extra]]
+
+
+def wrong_sub(pos, sub):
+    def shape(pairs):
+        pairs = list(pairs)
+        sof, _, data = pairs[pos]
+        pairs[pos] = (sof, sub, data)
+        return pairs
+    return shape
+
+
+# cases
+
+def word(**fields):
+    return Control(**fields).pack()
+
+
+def workload(seed):
+    rng = random.Random(seed)
+    plan = Plan('workload', seed, Spectrum(random_impairments(rng), seed, noise=0.01), frames=66)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(kp=1, ks=1, kg=1, table_index=1))
+    ops = []
+    for n in range(40):
+        if n % 2:
+            ops.append((1, word(kp=rng.randrange(2), ks=rng.randrange(2), kg=1, table_index=rng.randrange(16))))
+        else:
+            ops.append((2, 0))
+    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 66 - 600, ops)
+    return plan
+
+
+def common_slope(seed):
+    plan = Plan('common_slope', seed, Spectrum(common_slope_impairments(328.0), seed, noise=0.002), frames=52)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=8))
+    ops = [(2, 0)] * 6 + [(1, word(kp=0, ks=0, kg=1, table_index=15))] + [(2, 0)] * 5 \
+        + [(1, word(kp=0, ks=0, kg=1, table_index=1))] + [(2, 0)] * 5
+    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 52 - 600, ops)
+    return plan
+
+
+def gain_ratio(seed):
+    targets = [1, 1.5, 1, 3, 1, 2, 3, 1, 2 / 3, 1, 1 / 3, 1, 1.5, 2.25, 0.75, 2.25]
+    rng = random.Random(seed)
+    impairments = [Impairment(1 / target, rng.uniform(0, 65536), rng.uniform(-100, 100)) for target in targets]
+    plan = Plan('gain_ratio', seed, Spectrum(impairments, seed, level=2000.0, noise=0.002), frames=72)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=3))
+    ops = []
+    for index in (3, 6, 1, 13, 15, 10):
+        ops += [(2, 0), (2, 0), (1, word(kp=0, ks=0, kg=1, table_index=index))]
+    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 72 - 600, ops + [(2, 0)] * 8)
+    return plan
+
+
+def muted(seed):
+    rng = random.Random(seed)
+    spectrum = Spectrum(random_impairments(rng), seed, noise=0.002, silent=(5,), quiet=(11,))
+    plan = Plan('muted', seed, spectrum, frames=48)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=5))
+    ops = [(2, 0)] * 6 + [(1, word(kp=1, ks=1, kg=1, table_index=6))] + [(2, 0)] * 5 \
+        + [(1, word(kp=1, ks=1, kg=1, table_index=12))] + [(2, 0)] * 6
+    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 48 - 600, ops)
+    return plan
+
+
+def first_blocks(seed):
+    rng = random.Random(seed)
+    plan = Plan('first_blocks', seed, Spectrum(random_impairments(rng), seed, noise=0.002), frames=22)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+
+    # entry 7 (pair 6) until block 1, entry 15 (pair 14) around frame 15, then entry 7 again
+    plan.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=7))
+    lines = schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, grid_line(first_sof, 8, 0), [(2, 0)] * 6)
+    lines = schedule_ops(plan, first_sof, max(lines[-1] + OP_SPACING, grid_line(first_sof, 8, 100)),
+                         grid_line(first_sof, 16, 0),
+                         [(1, word(kp=0, ks=0, kg=1, table_index=15))] + [(2, 0)] * 5)
+    schedule_ops(plan, first_sof, lines[-1] + OP_SPACING, grid_line(first_sof, 22, 0),
+                 [(1, word(kp=0, ks=0, kg=1, table_index=7))] + [(2, 0)] * 4)
+    return plan
+
+
+def frame_errors(seed):
+    rng = random.Random(seed)
+    plan = Plan('frame_errors', seed, Spectrum(random_impairments(rng), seed, noise=0.002), frames=58)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=9))
+
+    # a ch_sub error just after pair 0 starts cancels its update, then a short frame 6
+    # drops pair 14's start, an early ch_sof cuts subchannel 8 and a long frame wraps
+    plan.shapes[24] = wrong_sub(40, 3)
+    plan.shapes[30] = short_frame(200)
+    plan.shapes[33] = short_frame(8 * 16 + 7)
+    plan.shapes[35] = long_frame(4)
+    plan.shapes[49] = wrong_sub(100, 0)
+    plan.shapes[50] = short_frame(255)
+    ops = [(2, 0)] * 9 + [(1, word(kp=0, ks=0, kg=1, table_index=9, alarm_clear=True))] + [(2, 0)] * 2 \
+        + [(1, word(kp=1, ks=1, kg=1, table_index=1))] + [(2, 0)] * 4 \
+        + [(1, word(kp=1, ks=1, kg=1, table_index=1, alarm_clear=True))] + [(2, 0)] * 12
+    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 58 - 900, ops)
+    return plan
+
+
+def bypass_freeze(seed):
+    rng = random.Random(seed)
+    plan = Plan('bypass_freeze', seed, Spectrum(random_impairments(rng), seed, noise=0.01), frames=50)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(kp=1, ks=1, kg=1, table_index=4))
+    base = dict(kp=1, ks=1, kg=1, table_index=4)
+    ops = [(2, 0)] * 6
+    for fields in (dict(bypass=True), {}, dict(freeze=True), dict(freeze=True, table_index=12), {},
+                   dict(bypass=True, freeze=True), {}):
+        ops += [(1, word(**{**base, **fields})), (2, 0), (2, 0)]
+    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 50 - 600, ops)
+    return plan
+
+
+def gaps(seed):
+    rng = random.Random(seed)
+    plan = Plan('gaps', seed, Spectrum(random_impairments(rng), seed, noise=0.01), frames=42,
+                gap_rate=0.2, gap_junk=True)
+    plan.op(FIRST_WRITE, 1, word(kp=1, ks=1, kg=1, table_index=2))
+    line = FIRST_WRITE
+    for n in range(22):
+        line += OP_SPACING + rng.randrange(40)
+        plan.op(line, 2 if n % 3 else 1, 0 if n % 3 else word(kp=1, ks=1, kg=1, table_index=rng.randrange(16)))
+    return plan
+
+
+def small_steps(seed):
+    impairments = []
+    phase = 3000.0
+    for s in range(16):
+        impairments.append(Impairment(1.0, phase % 65536, 63.0 * s))
+        phase += 28 * 63.0 * s
+    plan = Plan('small_steps', seed, Spectrum(impairments, seed, noise=0.002), frames=48)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(kp=6, ks=6, kg=6, table_index=1))
+    ops = [(2, 0)] * 10 + [(1, word(kp=6, ks=6, kg=6, table_index=15))] + [(2, 0)] * 10
+    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 48 - 600, ops)
+    return plan
+
+
+class Timeline:
+    # frame starts of a reset case, pinned so each reset can be placed against a frame start,
+    # a publish or a control update
+    def __init__(self, plan):
+        self.plan = plan
+        plan.pinned = True
+        self.sof = LEAD_LINES + LEAD_PAIRS
+        plan.pins.add(self.sof)
+        self.ring_free = 0
+
+    def frames(self, count):
+        for _ in range(count):
+            self.next_sof(self.sof + 256)
+        return self.sof
+
+    def next_sof(self, line):
+        self.sof = max(line, self.sof + 256)
+        self.plan.pins.add(self.sof)
+        return self.sof
+
+    def op(self, line, kind, word=0):
+        if line < self.ring_free:
+            raise ValueError(f'{self.plan.name}: ring op of line {line} overlaps the previous one')
+        self.plan.op(line, kind, word)
+        self.ring_free = line + OP_SPACING
+        return line
+
+
+def warm_up(plan, timeline, frames, index):
+    first_sof = timeline.sof
+    timeline.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=index))
+    end = timeline.frames(frames)
+    placed = schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, end - 600,
+                          [(2, 0), (1, word(kp=1, ks=1, kg=1, table_index=index)), (2, 0), (2, 0), (2, 0),
+                           (2, 0), (2, 0), (2, 0), (2, 0), (2, 0)])
+    timeline.ring_free = placed[-1] + OP_SPACING
+
+
+def reset_scenarios(plan, timeline, domain, words):
+    after_write, late_write, bypass_write = words
+
+    # reset after a publish has landed, status read in the first cycle after it
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free - 60))
+    release = plan.reset(domain, sof + 50)
+    timeline.op(release, 2)
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.frames(1)
+
+    # reset while a publish crosses, control write in the first cycle after it
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free - 8))
+    release = plan.reset(domain, sof + 8)
+    timeline.op(release, 1, after_write)
+    timeline.frames(3)
+
+    # reset just before a frame start, which falls in the reset
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free - 6))
+    release = plan.reset(domain, sof - 15)
+    timeline.op(release, 2)
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.frames(1)
+
+    # control update landed in the core, reset before the frame start that would apply it
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free + 491))
+    write = timeline.op(sof - 491, 1, bypass_write)
+    release = plan.reset(domain, write + 545)
+    timeline.op(release, 2)
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.frames(1)
+
+    # reset released two cycles before a frame start, so that frame runs on the core's defaults
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free + 2))
+    release = plan.reset(domain, sof - 23)
+    timeline.op(release, 1, late_write)
+    timeline.next_sof(sof + 256)
+    timeline.next_sof(sof + 512 + 40)
+    timeline.frames(1)
+
+    # long reset over a control update edge
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free + 495))
+    write = timeline.op(sof - 495, 1, after_write)
+    release = plan.reset(domain, write + 470, 100)
+    timeline.op(release, 2)
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.frames(2)
+
+    # long reset over a whole status read; a ring reset would cut the read, so there it
+    # follows the read
+    line = max(timeline.ring_free, timeline.sof + 60)
+    read = timeline.op(line, 2)
+    start = read + 20 if domain == 'core' else read + OP_SPACING + 20
+    release = plan.reset(domain, start, 520)
+    timeline.op(release, 1, late_write)
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.frames(2)
+
+
+def status_sweep(plan, timeline, domain, steps):
+    # minimum-length resets from the publish edge onwards, one per frame, two cycles apart
+    release = 0
+    for step in range(steps):
+        sof = timeline.next_sof(max(timeline.sof + 256, release + SETTLE_LINES))
+        release = plan.reset(domain, sof + 2 + 2 * step)
+    timeline.next_sof(release + SETTLE_LINES)
+
+
+def control_sweep(plan, timeline, domain, steps, make_word):
+    # minimum-length resets across a control update edge, two cycles apart, each released into
+    # the next control write
+    line = max(timeline.ring_free, timeline.sof + 30)
+    for step in range(steps):
+        timeline.op(line, 1, make_word(step))
+        release = plan.reset(domain, line + 505 + 2 * step)
+        timeline.next_sof(release + SETTLE_LINES)
+        timeline.next_sof(release + 476)
+        line = release
+    timeline.op(line, 2)
+    timeline.next_sof(line + 600)
+    timeline.frames(2)
+
+
+def core_reset(seed):
+    rng = random.Random(seed)
+    plan = Plan('core_reset', seed, Spectrum(random_impairments(rng), seed, noise=0.002), frames=0)
+    timeline = Timeline(plan)
+    warm_up(plan, timeline, 20, 5)
+    reset_scenarios(plan, timeline, 'core', (word(kp=1, ks=1, kg=1, table_index=3),
+                                              word(kp=1, ks=1, kg=1, table_index=2),
+                                              word(kp=1, ks=1, kg=1, table_index=5, bypass=True)))
+    status_sweep(plan, timeline, 'core', 16)
+    control_sweep(plan, timeline, 'core', 9,
+                  lambda step: word(kp=1, ks=1, kg=1, table_index=step, bypass=bool(step % 2)))
+    return plan
+
+
+def ring_reset(seed):
+    rng = random.Random(seed)
+    plan = Plan('ring_reset', seed, Spectrum(random_impairments(rng), seed, noise=0.002), frames=0)
+    timeline = Timeline(plan)
+    warm_up(plan, timeline, 20, 6)
+
+    # writes in the first cycle after a ring reset lose up to three low bits, so they carry a
+    # power floor of 16
+    reset_scenarios(plan, timeline, 'ring', (word(floor=16, kp=1, ks=1, kg=1, table_index=3),
+                                              word(floor=16, kp=1, ks=1, kg=1, table_index=2, bypass=True),
+                                              word(floor=16, kp=1, ks=1, kg=1, table_index=5, bypass=True)))
+
+    # reset in the middle of a control write: fewer than 40 bits follow it, so the update
+    # loads a zero control word
+    line = max(timeline.ring_free, timeline.sof + 60)
+    write = timeline.op(line, 1, word(kp=1, ks=1, kg=1, table_index=9, bypass=True))
+    release = plan.reset('ring', write + 100, 160)
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.next_sof(release + SETTLE_LINES + 256)
+    timeline.frames(2)
+
+    status_sweep(plan, timeline, 'ring', 16)
+    control_sweep(plan, timeline, 'ring', 9,
+                  lambda step: word(floor=16, kp=1, ks=1, kg=1, table_index=step, bypass=bool(step % 2)))
+    return plan
+
+
+def both_resets(seed):
+    rng = random.Random(seed)
+    plan = Plan('both_resets', seed, Spectrum(random_impairments(rng), seed, noise=0.002), frames=0)
+    timeline = Timeline(plan)
+    warm_up(plan, timeline, 20, 7)
+    reset_scenarios(plan, timeline, 'both', (word(floor=16, kp=1, ks=1, kg=1, table_index=3),
+                                              word(floor=16, kp=1, ks=1, kg=1, table_index=2, bypass=True),
+                                              word(floor=16, kp=1, ks=1, kg=1, table_index=5, bypass=True)))
+
+    # overlapping resets, the core's first and then the ring's first
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free - 60))
+    plan.reset('core', sof + 60)
+    release = plan.reset('ring', sof + 70)
+    timeline.op(release, 1, word(floor=16, kp=1, ks=1, kg=1, table_index=4))
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.frames(2)
+    sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free - 60))
+    plan.reset('ring', sof + 60)
+    release = plan.reset('core', sof + 75)
+    timeline.op(release, 1, word(floor=16, kp=1, ks=1, kg=1, table_index=8, bypass=True))
+    timeline.next_sof(release + SETTLE_LINES)
+    timeline.frames(2)
+
+    status_sweep(plan, timeline, 'both', 16)
+    control_sweep(plan, timeline, 'both', 9,
+                  lambda step: word(floor=16, kp=1, ks=1, kg=1, table_index=step, bypass=bool(step % 2)))
+    return plan
+
+
+CASES = [workload, common_slope, gain_ratio, muted, first_blocks, frame_errors, bypass_freeze, gaps, small_steps,
+         core_reset, ring_reset, both_resets]
+
+
+# generation
+
+def expected_lines(plan):
+    emitter = Emitter(plan)
+    lines = emitter.build()
+    block = Block()
+    outputs = block.run(lines)
+    block.finish()
+    for line, value in block.record.reads.items():
+        lines[line][7] = value
+    return emitter, lines, outputs, block
+
+
+def phase_problems(lines, reference):
+    problems = []
+    for phase in PHASES_NS:
+        block = Block(ring_phase_ns=phase, lanes=False)
+        try:
+            block.run(lines)
+        except ValueError as error:
+            problems.append(f'ring phase {phase} ns: {error}')
+            continue
+        block.finish()
+        if block.record.controls != reference.controls:
+            problems.append(f'ring phase {phase} ns: control applied at other frame starts')
+        if block.record.reads != reference.reads:
+            problems.append(f'ring phase {phase} ns: status reads differ')
+        problems += [f'ring phase {phase} ns: {problem}' for problem in check_run(block.record)]
+    return problems
+
+
+def format_line(line, output):
+    op, rst_n, rst_ring_n, valid, sof, sub, data, arg = line
+    argument = f'{arg:018x}' if op == 2 else f'{arg:x}'
+    return (f'{op} {rst_n} {rst_ring_n} {valid} {sof} {sub:x} {data:x} '
+            f'{output[0]} {output[1]} {output[2]:x} {output[3]:x} {argument}\n')
+
+
+def write_case(plan, lines, outputs, directory):
+    path = os.path.join(directory, plan.name + '.vec')
+    with open(path, 'w') as handle:
+        handle.write('# generated by model/gen_cases.py, do not edit\n')
+        handle.write(f'# case {plan.name}, seed {plan.seed}, {len(lines)} cycles, latency {LATENCY}\n')
+        handle.write('# op rst_n rst_ring_n ch_valid ch_sof ch_sub ch_data exp_valid exp_sof exp_sub exp_data arg\n')
+        for line, output in zip(lines, outputs):
+            handle.write(format_line(line, output))
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('names', nargs='*')
+    parser.add_argument('--directory', default=CASE_DIRECTORY)
+    arguments = parser.parse_args()
+
+    failed = False
+    total_cycles = total_bytes = 0
+    started = time.time()
+    for index, case in enumerate(CASES):
+        if arguments.names and case.__name__ not in arguments.names:
+            continue
+        plan = case(index + 1)
+        emitter, lines, outputs, block = expected_lines(plan)
+        problems = check_run(block.record) + phase_problems(lines, block.record)
+        for problem in problems:
+            print(f'{plan.name}: {problem}')
+        failed |= bool(problems)
+        path = write_case(plan, lines, outputs, arguments.directory)
+        size = os.path.getsize(path)
+        total_cycles += len(lines)
+        total_bytes += size
+        valid = [t for t, line in enumerate(lines) if line[3]]
+        idle = sum(1 for line in lines[valid[0]:valid[-1]] if not line[3])
+        print(f'{plan.name}: {len(lines)} cycles, {size} bytes, {len(block.record.reads)} reads, '
+              f'{len(block.record.controls)} control applies, {len(block.record.updates)} loop updates, '
+              f'{idle} idle cycles')
+    print(f'total {total_cycles} cycles, {total_bytes} bytes, {time.time() - started:.1f} s')
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
