@@ -134,7 +134,7 @@ Bench runs are named by their case file in ``tests/cases``.
      - The coefficient register loaded at the edge after the pair with j = 15, from the subchannel predicted by the pair counter.
        After an early ``ch_sof`` the prediction was the next subchannel of the old frame, so subchannel 0 of the new frame was corrected with another subchannel's coefficients.
      - An alignment stage (R2) lets the register load at the end of C1 of the j = 0 pair itself, from entry 0 when that pair carries ``ch_sof``.
-       The latency becomes 11 cycles (10 at 12 iterations).
+       The latency becomes 11 cycles.
      - ``frame_errors``, ``bypass_freeze``, latency assertion in every bench run
      - not yet run
    * - DR-16

@@ -171,7 +171,7 @@ Data path
 =========
 
 A pair on ``ch_*`` in cycle t is on ``sw_*`` in cycle t+11, for every correction value, mode and bin.
-With ``ROT_ITERATIONS`` = 12 the latency is 10 cycles.
+
 The block accepts a pair in every cycle and never applies backpressure, so the output rate equals the input rate of two bins per cycle.
 
 ``sw_valid``, ``sw_sof`` and ``sw_sub`` are the pair's own ``ch_valid``, ``ch_sof`` and ``ch_sub``, delayed.

@@ -62,7 +62,8 @@ A daisy-chained register ring on its own clock sets the loop gains and modes and
 
 Constants and the sizing parameter live in the package ``scr_pkg``.
 ``ROT_ITERATIONS`` sets the number of rotator iterations in the lanes.
-It is 14 by default, and 12 to 14 are accepted.
+It is 12, and 12 to 14 are accepted.
+The value was chosen at the first synthesis, where it gave the size nearest the planned cell count (see Size).
 
 
 Clocks and resets
@@ -517,7 +518,7 @@ The lanes take the gain with the rotator's gain compensation folded in::
     C  = round(65536 / K)
     Gc = (G * C + 32768) >> 16
 
-C is 39797 for both 12 and 14 iterations, so unit gain gives Gc = 9949.
+C is 39797 for 12, 13 and 14 iterations, so unit gain gives Gc = 9949.
 
 One coefficient register holds Gc, P, S and the bypass bit for the current subchannel.
 Let T be C1 of a counted pair with j = 0 of subchannel s.
@@ -610,8 +611,8 @@ A pair sampled from the ``ch_*`` pins at rising edge n is held by the following 
      - z and directions 0 to 2
    * - R5 to R9
      - n+4 to n+8
-     - rotator groups of 3, 3, 3, 3 and 2 iterations, each using directions registered one stage earlier
-     - next three directions
+     - rotator groups (3, 3, 2, 2 and 2 iterations at 12), each using directions registered one stage earlier
+     - directions of the next group
    * - R10
      - n+9
      - round half to even, saturate
@@ -622,13 +623,12 @@ A pair sampled from the ``ch_*`` pins at rising edge n is held by the following 
      -
 
 The alignment register R2 lets a pair with ``ch_sof`` load entry 0 into the coefficient register before the lanes read it.
-Each rotator iteration is a full carry-propagate add, and its direction is the sign of one, so a stage holds three iterations (see Budgets at the slow corner) and the directions run one stage ahead of the x/y groups.
+Each rotator iteration is a full carry-propagate add, and its direction is the sign of one, so a stage holds at most three iterations (see Budgets at the slow corner) and the directions run one stage ahead of the x/y groups.
+The rotator always has five stages. The iterations are spread over them with the larger groups first: 3, 3, 2, 2, 2 at 12 iterations, 3, 3, 3, 2, 2 at 13 and 3, 3, 3, 3, 2 at 14.
 A 16 x 16 multiply nearly fills a period at the slow corner, so it takes two stages.
 
-The latency from the ``ch_*`` pins to the ``sw_*`` pins is 11 cycles at ``ROT_ITERATIONS`` = 14, for every value, mode and bin.
-At 12 iterations the rotator has four groups of 3, the output flops are R10 and the latency is 10 cycles.
-At 13 iterations the groups are 3, 3, 3, 3 and 1, and the latency is 11 cycles.
-All three are within the limit of 12 cycles in the statement of work.
+The latency from the ``ch_*`` pins to the ``sw_*`` pins is 11 cycles for every value, mode and bin, at each accepted ``ROT_ITERATIONS``.
+It is within the limit of 12 cycles in the statement of work.
 
 
 Ring registers

@@ -1,0 +1,105 @@
+module scr_product_sum (
+  input  logic signed [15:0] factor_a,
+  input  logic signed [15:0] multiplicand_a,
+  input  logic signed [15:0] factor_b,
+  input  logic signed [15:0] multiplicand_b,
+  input  logic               subtract_b,
+  output logic [36:0]        sum,
+  output logic [36:0]        carry
+);
+
+  // sum + carry = factor_a * multiplicand_a +/- factor_b * multiplicand_b, modulo 2^37
+
+  localparam int ROWS = 17;
+
+  // each partial product is kept as {~sign, value[16:0]}, which is the signed value plus 2^17,
+  // and the constant row takes the 2^(17 + 2j) offsets of all 16 rows back out
+  function automatic logic [36:0] offset_row();
+    logic [36:0] total;
+    total = '0;
+    for (int j = 0; j < 8; j++)
+      total = total - (37'd2 << (17 + 2 * j));
+    return total;
+  endfunction
+
+  localparam logic [36:0] OFFSET = offset_row();
+
+  function automatic logic [1:0][36:0] compress(input logic [36:0] x, input logic [36:0] y, input logic [36:0] z);
+    compress[0] = x ^ y ^ z;
+    compress[1] = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  logic [16:0]       factor_bits [2];
+  logic signed [15:0] multiplicand [2];
+  logic [7:0]        one [2];
+  logic [7:0]        two [2];
+  logic [7:0]        negative [2];
+  logic [17:0]       magnitude [2][8];
+  logic [17:0]       signed_part [2][8];
+  logic [36:0]       rows [ROWS];
+  logic [36:0]       level1 [12];
+  logic [36:0]       level2 [8];
+  logic [36:0]       level3 [6];
+  logic [36:0]       level4 [4];
+  logic [36:0]       level5 [3];
+
+  assign factor_bits[0] = {factor_a, 1'b0};
+  assign factor_bits[1] = {factor_b, 1'b0};
+  assign multiplicand[0] = multiplicand_a;
+  assign multiplicand[1] = multiplicand_b;
+
+  // radix-4 booth digits of the factor
+  // a subtracted product flips the sign of every digit
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < 8; j++) begin
+        one[p][j] = factor_bits[p][2*j+1] ^ factor_bits[p][2*j];
+        two[p][j] = (factor_bits[p][2*j+2] & ~factor_bits[p][2*j+1] & ~factor_bits[p][2*j])
+                  | (~factor_bits[p][2*j+2] & factor_bits[p][2*j+1] & factor_bits[p][2*j]);
+        negative[p][j] = factor_bits[p][2*j+2] ^ (p == 1 && subtract_b);
+        if (two[p][j])
+          magnitude[p][j] = {multiplicand[p][15], multiplicand[p], 1'b0};
+        else if (one[p][j])
+          magnitude[p][j] = {{2{multiplicand[p][15]}}, multiplicand[p]};
+        else
+          magnitude[p][j] = '0;
+        signed_part[p][j] = magnitude[p][j] ^ {18{negative[p][j]}};
+      end
+    end
+  end
+
+  // partial product rows
+  // the +1 of a negated digit j rides in a free low bit of row j + 1, and both last ones share the offset row
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < 8; j++) begin
+        rows[8*p+j] = 37'({~signed_part[p][j][17], signed_part[p][j][16:0]}) << (2 * j);
+        if (j > 0)
+          rows[8*p+j][2*j-2] = negative[p][j-1];
+      end
+    end
+    rows[16] = OFFSET;
+    rows[16][14] = negative[0][7] ^ negative[1][7];
+    rows[16][15] = negative[0][7] & negative[1][7];
+  end
+
+  // carry-save tree, 17 rows to 2
+  always_comb begin
+    for (int i = 0; i < 5; i++)
+      {level1[2*i+1], level1[2*i]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
+    level1[10] = rows[15];
+    level1[11] = rows[16];
+    for (int i = 0; i < 4; i++)
+      {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    for (int i = 0; i < 2; i++)
+      {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int i = 0; i < 2; i++)
+      {level4[2*i+1], level4[2*i]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2]);
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    {carry, sum} = compress(level5[0], level5[1], level5[2]);
+  end
+
+endmodule
