@@ -4,7 +4,7 @@ Malachite-SCR design review
 
 The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it.
 Each finding below is a fault shown with a worked case.
-DR-1 to DR-12 come from that review, and DR-13 to DR-17 from a second review of the plan after the first fixes.
+DR-1 to DR-12 come from that review, and DR-13 to DR-17 from a second review of the plan after the first fixes. DR-18 records a later change of the lane pipeline, reviewed against the same requirements.
 The fix column gives the rule as it stands in the Malachite-SCR specification.
 The last two columns name the test or run that covers the fix and whether it has been run.
 Bench runs are named by their case file in ``tests/cases``.
@@ -45,7 +45,7 @@ Bench runs are named by their case file in ``tests/cases``.
      - serious
      - Seven rotator directions per stage were seven carry-propagate adds of about 1.75 ns each, about 12 ns against a 5.85 ns stage.
      - Directions are computed three per stage, each group registered one stage before the x/y group that uses it.
-       The x/y groups run 3, 3, 3, 3 and 2 iterations in R5 to R9.
+       The x/y groups run two iterations each in R5 to R10 at 12 iterations (see DR-18).
      - placed timing report, per rotator stage at the slow corner with scan flops, OCV and uncertainty
      - not yet run
    * - DR-5
@@ -134,7 +134,7 @@ Bench runs are named by their case file in ``tests/cases``.
      - The coefficient register loaded at the edge after the pair with j = 15, from the subchannel predicted by the pair counter.
        After an early ``ch_sof`` the prediction was the next subchannel of the old frame, so subchannel 0 of the new frame was corrected with another subchannel's coefficients.
      - An alignment stage (R2) lets the register load at the end of C1 of the j = 0 pair itself, from entry 0 when that pair carries ``ch_sof``.
-       The latency becomes 11 cycles.
+       The latency becomes 11 cycles, and 12 with DR-18.
      - ``frame_errors``, ``bypass_freeze``, latency assertion in every bench run
      - not yet run
    * - DR-16
@@ -151,4 +151,12 @@ Bench runs are named by their case file in ``tests/cases``.
      - The crossing source registers (the shadow and the core status register) have no asynchronous reset.
        They hold through a reset and take their defaults synchronously when it ends.
      - ``ring_reset``, ``both_resets``
+     - not yet run
+   * - DR-18
+     - serious
+     - With ``ROT_ITERATIONS`` = 12 in five rotator stages (3, 3, 2, 2, 2), the two stages of three iterations missed setup by up to 1.66 ns after the first full placement at the slow corner with scan flops, OCV and uncertainty.
+       Their paths were about 45 cell levels of logic, not wire.
+     - Six rotator stages of two iterations each.
+       The latency becomes 12 cycles, equal to the limit, for every accepted ``ROT_ITERATIONS``.
+     - placed timing report, every bench run's latency check
      - not yet run

@@ -101,7 +101,7 @@ After a core reset the block passes pairs unchanged until the first ``ch_sof``.
 Switch side
 ===========
 
-The switch receives every pair on ``sw_*`` 11 cycles after it was on ``ch_*``, with ``sw_valid``, ``sw_sof`` and ``sw_sub`` passed through.
+The switch receives every pair on ``sw_*`` 12 cycles after it was on ``ch_*``, with ``sw_valid``, ``sw_sof`` and ``sw_sub`` passed through.
 The latency is the same for every pair and setting.
 The switch must take a pair in every cycle, because the block has no backpressure.
 ``sw_*`` are all 0 whenever ``sw_valid`` is 0, and during a core reset.

@@ -170,14 +170,14 @@ In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 Data path
 =========
 
-A pair on ``ch_*`` in cycle t is on ``sw_*`` in cycle t+11, for every correction value, mode and bin.
+A pair on ``ch_*`` in cycle t is on ``sw_*`` in cycle t+12, for every correction value, mode and bin.
 
 The block accepts a pair in every cycle and never applies backpressure, so the output rate equals the input rate of two bins per cycle.
 
 ``sw_valid``, ``sw_sof`` and ``sw_sub`` are the pair's own ``ch_valid``, ``ch_sof`` and ``ch_sub``, delayed.
 ``sw_data`` is the corrected data, or the input data unchanged under bypass and for pairs before the first ``ch_sof``.
 When ``sw_valid`` is 0, every ``sw_*`` output is 0.
-A cycle with ``ch_valid`` = 0 gives such a cycle at the output 11 cycles later, whatever ``ch_sof``, ``ch_sub`` and ``ch_data`` hold.
+A cycle with ``ch_valid`` = 0 gives such a cycle at the output 12 cycles later, whatever ``ch_sof``, ``ch_sub`` and ``ch_data`` hold.
 
 Frames
 ------

@@ -609,26 +609,27 @@ A pair sampled from the ``ch_*`` pins at rising edge n is held by the following 
      - n+3
      - final add, quadrant pre-rotation (x0, y0)
      - z and directions 0 to 2
-   * - R5 to R9
-     - n+4 to n+8
-     - rotator groups (3, 3, 2, 2 and 2 iterations at 12), each using directions registered one stage earlier
+   * - R5 to R10
+     - n+4 to n+9
+     - rotator groups (two iterations each at 12), each using directions registered one stage earlier
      - directions of the next group
-   * - R10
-     - n+9
-     - round half to even, saturate
-     -
    * - R11
      - n+10
+     - round half to even, saturate
+     -
+   * - R12
+     - n+11
      - output flops at the east pins
      -
 
 The alignment register R2 lets a pair with ``ch_sof`` load entry 0 into the coefficient register before the lanes read it.
-Each rotator iteration is a full carry-propagate add, and its direction is the sign of one, so a stage holds at most three iterations (see Budgets at the slow corner) and the directions run one stage ahead of the x/y groups.
-The rotator always has five stages. The iterations are spread over them with the larger groups first: 3, 3, 2, 2, 2 at 12 iterations, 3, 3, 3, 2, 2 at 13 and 3, 3, 3, 3, 2 at 14.
+Each rotator iteration is a full carry-propagate add, and its direction is the sign of one, so the directions run one stage ahead of the x/y groups.
+The rotator always has six stages. The iterations are spread over them with the larger groups first: two in every stage at 12 iterations, 3, 2, 2, 2, 2, 2 at 13 and 3, 3, 2, 2, 2, 2 at 14.
+Three iterations in one stage measured up to 1.66 ns short of the period after placement at the slow corner, in the first full placement (see the run record of that placement), so a stage holds two at the chosen size.
 A 16 x 16 multiply nearly fills a period at the slow corner, so it takes two stages.
 
-The latency from the ``ch_*`` pins to the ``sw_*`` pins is 11 cycles for every value, mode and bin, at each accepted ``ROT_ITERATIONS``.
-It is within the limit of 12 cycles in the statement of work.
+The latency from the ``ch_*`` pins to the ``sw_*`` pins is 12 cycles for every value, mode and bin, at each accepted ``ROT_ITERATIONS``.
+It equals the limit of 12 cycles in the statement of work, which leaves no cycle in reserve.
 
 
 Ring registers

@@ -3,7 +3,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 ROT_ITERATIONS = 12
-ROT_GROUPS = 5
+ROT_GROUPS = 6
 LATENCY = ROT_GROUPS + 6
 
 ATAN = tuple(round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 20)) for i in range(16))

@@ -7,7 +7,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scr_model import (ATAN, ENTRY_DEFAULT, GAIN_ONE, ROT_ITERATIONS, LOG2_TABLE, Block, Control, Sums,
+from scr_model import (ATAN, ENTRY_DEFAULT, GAIN_ONE, LATENCY, ROT_ITERATIONS, LOG2_TABLE, Block, Control, Sums,
                        bit_length, compensate_gain, entry_values, gain_compensation, lane_correct,
                        log2_q12, loop_update, measure_steps, normalise, round_half_even, unpack_data,
                        unpack_status, vector_angle)
@@ -226,16 +226,16 @@ class BlockTests(unittest.TestCase):
     def test_latency(self):
         for iterations in (12, 13, 14):
             lines, first_sof, block, outputs = self.stream(iterations=iterations)
-            for t in range(30, len(lines) - 11):
-                self.assertEqual(outputs[t + 11][:3], tuple(lines[t][3:6]), t)
+            for t in range(30, len(lines) - LATENCY):
+                self.assertEqual(outputs[t + LATENCY][:3], tuple(lines[t][3:6]), t)
                 if not lines[t][3]:
-                    self.assertEqual(outputs[t + 11], (0, 0, 0, 0))
+                    self.assertEqual(outputs[t + LATENCY], (0, 0, 0, 0))
 
     def test_pass_through_before_sync(self):
         lines, first_sof, block, outputs = self.stream()
         for t in range(26, first_sof):
-            self.assertEqual(outputs[t + 11][3], lines[t][6])
-        self.assertNotEqual(outputs[first_sof + 11][3], lines[first_sof][6])
+            self.assertEqual(outputs[t + LATENCY][3], lines[t][6])
+        self.assertNotEqual(outputs[first_sof + LATENCY][3], lines[first_sof][6])
 
     def test_bypass_applies_at_next_frame_start(self):
         lines, first_sof, block, outputs = self.stream(Control(bypass=True), frames=4)
@@ -246,7 +246,7 @@ class BlockTests(unittest.TestCase):
 
         # at unit gain and zero angle many corrected pairs equal their input, so compare whole frames
         def unchanged(first):
-            return [outputs[t + 11][3] == lines[t][6] for t in range(first, first + 256)]
+            return [outputs[t + LATENCY][3] == lines[t][6] for t in range(first, first + 256)]
         self.assertFalse(all(unchanged(applied - 256)))
         self.assertTrue(all(unchanged(applied)))
 
@@ -264,9 +264,9 @@ class BlockTests(unittest.TestCase):
         for t in range(first_sof + 300, first_sof + 321):
             lines[t][1] = 0
         outputs = Block().run(lines)
-        for t in range(first_sof + 300, first_sof + 300 + 21 + 13):
+        for t in range(first_sof + 300, first_sof + 300 + 21 + 2 + LATENCY):
             self.assertEqual(outputs[t], (0, 0, 0, 0), t)
-        self.assertEqual(outputs[first_sof + 300 + 21 + 13][0], 1)
+        self.assertEqual(outputs[first_sof + 300 + 21 + 2 + LATENCY][0], 1)
 
     def test_first_blocks_wait_for_full_histories(self):
         spectrum = Spectrum(random_impairments(random.Random(10)), 12, noise=0.002)

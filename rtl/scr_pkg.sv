@@ -2,7 +2,7 @@ package scr_pkg;
 
   // rotator size and latency
   localparam int ROT_ITERATIONS = 12;
-  localparam int ROT_GROUPS = 5;
+  localparam int ROT_GROUPS = 6;
   localparam int LATENCY = ROT_GROUPS + 6;
 
   // rotator angles in 2^-20 turn, round(atan(2^-i) / (2 pi) * 2^20)

@@ -2,7 +2,7 @@
 
 module scr_tb;
 
-  localparam int latency = 11;
+  localparam int latency = 12;
   localparam int reset_release = 2;
   localparam int ring_length = 72;
   localparam real ring_period_ns = 50.0;
