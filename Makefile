@@ -1,0 +1,77 @@
+DESIGN ?= scr
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export DESIGN THREADS RTL_FILES
+export BUILD_DIR = $(BUILD)
+
+YOSYS = yosys -q
+OPENROAD = openroad -exit -no_init
+FLOW = flow/settings.tcl flow/open.tcl
+TIMING = flow/timing.tcl constraints/scr_func.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all synth scan floorplan macros pins grid place report check-floorplan ci clean FORCE
+
+all: report
+
+# stage NAME, SCRIPT, INPUT, EXTRA: $(BUILD)/NAME.odb from flow/SCRIPT.tcl reading $(BUILD)/INPUT,
+# redone when the content of its script, settings, input or extra files changes
+define stage
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+	@grep -h "^floorplan:\|^macro \|^scan chain\|^scan flops" $(BUILD)/logs/$(1).log || true
+$(BUILD)/$(1).stamp: $(BUILD)/$(3) flow/$(2).tcl $(FLOW) $(4) FORCE | $(BUILD)/logs
+	@scripts/stamp $$@ $(BUILD)/$(3) flow/$(2).tcl $(FLOW) $(4)
+endef
+
+$(BUILD)/logs:
+	mkdir -p $@
+
+# synthesis
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(YOSYS) -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+	@grep -h "Chip area" $(BUILD)/reports/synth_stat.txt $(BUILD)/reports/synth_stat_unbuffered.txt
+$(BUILD)/1_synth.stamp: flow/synth.tcl flow/abc.script flow/settings.tcl $(RTL_FILES) FORCE | $(BUILD)/logs
+	@scripts/stamp $@ flow/synth.tcl flow/abc.script flow/settings.tcl $(RTL_FILES)
+
+$(eval $(call stage,1_scan,scan,1_synth.v))
+$(eval $(call stage,2_1_floorplan,floorplan,1_scan.odb))
+$(eval $(call stage,2_2_macros,macros,2_1_floorplan.odb))
+$(eval $(call stage,2_3_pins,pins,2_2_macros.odb))
+$(eval $(call stage,2_4_grid,pdn,2_3_pins.odb))
+$(eval $(call stage,3_1_global,global_place,2_4_grid.odb,$(TIMING)))
+$(eval $(call stage,3_2_chains,scan_chains,3_1_global.odb,$(TIMING)))
+$(eval $(call stage,3_place,detail_place,3_2_chains.odb,$(TIMING)))
+
+# timing, electrical and setup reports of a placed stage, with a picture
+define report
+$(BUILD)/reports/$(1).summary.txt: $(BUILD)/$(1).report.stamp
+	STAGE=$(1) $(OPENROAD) flow/report.tcl > $(BUILD)/logs/$(1).report.log 2>&1 || { tail -30 $(BUILD)/logs/$(1).report.log; exit 1; }
+	DEF=$(BUILD)/$(1).def PNG=$(BUILD)/reports/$(1).png QT_QPA_PLATFORM=offscreen klayout -zz -r flow/image.py
+	@cat $$@
+$(BUILD)/$(1).report.stamp: $(BUILD)/$(1).odb flow/report.tcl flow/image.py $(FLOW) $(TIMING) FORCE
+	@scripts/stamp $$@ $(BUILD)/$(1).odb flow/report.tcl flow/image.py $(FLOW) $(TIMING)
+endef
+$(eval $(call report,3_place))
+
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/1_scan.odb
+floorplan: $(BUILD)/2_1_floorplan.odb
+macros: $(BUILD)/2_2_macros.odb
+pins: $(BUILD)/2_3_pins.odb
+grid: $(BUILD)/2_4_grid.odb
+place: $(BUILD)/3_place.odb
+report: $(BUILD)/reports/3_place.summary.txt
+
+# floorplan and scan targets on the placed design and on a settings file
+SETTINGS ?= flow/settings.tcl
+check-floorplan: $(BUILD)/3_place.odb
+	SETTINGS=$(SETTINGS) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
+
+ci:
+	scripts/ci
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,78 @@
+# views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# sign-off reads the platform's copies of the cell views, so the flow does too
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+
+set corner_names {slow fast}
+set corner_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# synthesis
+set synth_period_ps 7140
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+# delay cells are kept for hold repair
+set synth_dont_use [concat $dont_use_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+
+# scan
+set scan_flop sg13g2_sdfrbpq_1
+set scan_chains {
+  clk      {0 1 2 3 4 5 6}
+  clk_ring {7}
+}
+
+# floorplan
+set core_utilisation 0.52
+set core_aspect 1.6
+# margins on the site and row grids
+set core_margin_x 20.16
+set core_margin_y 22.68
+set site CoreSite
+
+# macros
+set macro_halo 30.0
+set macro_places {
+  u_hist_ue {north west R0}
+  u_hist_uo {north east R0}
+  u_hist_le {south west MX}
+  u_hist_lo {south east MX}
+}
+
+# pins along each edge from low to high coordinate, bus ranges from their low bit; the west and east
+# lists split at the centred pins, lane 0's bits below and lane 1's above
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_sides {
+  west  {ch_data[0:31] ch_sub[0:3] ch_valid clk rst_n ch_sof ch_data[32:63]}
+  east  {sw_data[0:31] sw_sub[0:3] sw_valid sw_sof sw_data[32:63]}
+  north {ring_in ring_update ring_capture clk_ring rst_ring_n ring_out sts_lock sts_alarm}
+  south {scan_en scan_mode scan_in[0:7] scan_out[0:7]}
+}
+set pins_centred {clk rst_n}
+
+# grid
+set rail_width 0.44
+set strap_metal5_width 1.2
+set strap_metal5_pitch 52.92
+set strap_top_width 5.0
+set strap_top_pitch 75.6
+set sram_strap_width 4.0
+set sram_strap_pitch 20.0
+
+# placement
+set place_density 0.60
+set timing_driven_placement 1
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
