@@ -278,7 +278,11 @@ class Emitter:
                 self.sof_lines.append(line)
                 if self.first_sof is None:
                     self.first_sof = line
-            sof, sub, data = pairs.pop(0)
+            pair = pairs.pop(0)
+            if pair is None:
+                lines.append(self._idle())
+                continue
+            sof, sub, data = pair
             lines.append([0, 1, 1, 1, int(sof), sub, data, 0])
             while plan.gap_rate and self.rng.random() < plan.gap_rate:
                 lines.append(self._idle())
@@ -332,6 +336,11 @@ def long_frame(extra):
     return lambda pairs: pairs + [(False, 0, data) for sof, sub, data in pairs[:extra]]
 
 
+def double_frame(pause):
+    # None is an idle cycle
+    return lambda pairs: pairs + [None] * pause + [(False, sub, data) for sof, sub, data in pairs]
+
+
 def wrong_sub(pos, sub):
     def shape(pairs):
         pairs = list(pairs)
@@ -339,6 +348,50 @@ def wrong_sub(pos, sub):
         pairs[pos] = (sof, sub, data)
         return pairs
     return shape
+
+
+def edge_words(seed):
+    # full-scale words in the edge bins, extremes first, so that the correlator's products
+    # meet every Booth digit of both signs
+    extremes = [0x8000800080008000, 0x7fff7fff7fff7fff, 0xaaaa5555aaaa5555, 0x55550001aaaaffff]
+
+    def shape(pairs):
+        rng = random.Random(seed)
+        shaped = []
+        for pos, (sof, sub, data) in enumerate(pairs):
+            if pos & 15 in (0, 1, 14, 15):
+                data = extremes[pos >> 4] if pos >> 4 < len(extremes) else rng.getrandbits(64)
+            shaped.append((sof, sub, data))
+        return shaped
+    return shape
+
+
+def other_spectrum(spectrum):
+    return lambda pairs: frame_pairs(spectrum.frame())
+
+
+def chain(*shapes):
+    def shape(pairs):
+        for step in shapes:
+            pairs = step(pairs)
+        return pairs
+    return shape
+
+
+def frame_starts(plan):
+    emitter = Emitter(plan)
+    emitter.build()
+    return emitter.sof_lines
+
+
+def ops_in_frames(plan, starts, ops):
+    # one op inside each named frame, clear of its frame starts and of the previous op
+    line = 0
+    for frame, kind, word in ops:
+        line = max(line + OP_SPACING, starts[frame] + 110)
+        if line > starts[frame] + 220:
+            raise ValueError(f'{plan.name}: no room for a ring op in frame {frame}')
+        plan.op(line, kind, word)
 
 
 # cases
@@ -369,6 +422,19 @@ def common_slope(seed):
     ops = [(2, 0)] * 6 + [(1, word(kp=0, ks=0, kg=1, table_index=15))] + [(2, 0)] * 5 \
         + [(1, word(kp=0, ks=0, kg=1, table_index=1))] + [(2, 0)] * 5
     schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 52 - 600, ops)
+
+    # slopes 10000 per bin apart and gains down by 8, then reversed slopes at unit gain, which
+    # drive the entries and the slope error into their limits on both sides
+    falling = Spectrum([Impairment(1.0 if s == 0 else 0.125, 0.0, 10000.0 * s) for s in range(16)], seed + 20,
+                       noise=0.002)
+    rising = Spectrum([Impairment(1.0, 0.0, -10000.0 * s) for s in range(16)], seed + 21, noise=0.002)
+    for frame in range(52, 74):
+        plan.shapes[frame] = other_spectrum(falling)
+    for frame in range(74, 90):
+        plan.shapes[frame] = other_spectrum(rising)
+    plan.frames = 90
+    ops_in_frames(plan, frame_starts(plan), [(52, 1, word(kp=0, ks=0, kg=0, table_index=4)), (70, 2, 0),
+                                              (74, 2, 0), (88, 2, 0)])
     return plan
 
 
@@ -377,6 +443,8 @@ def gain_ratio(seed):
     rng = random.Random(seed)
     impairments = [Impairment(1 / target, rng.uniform(0, 65536), rng.uniform(-100, 100)) for target in targets]
     plan = Plan('gain_ratio', seed, Spectrum(impairments, seed, level=2000.0, noise=0.002), frames=72)
+    plan.shapes[44] = edge_words(seed)
+    plan.shapes[45] = edge_words(seed + 1)
     first_sof = LEAD_LINES + LEAD_PAIRS
     plan.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=3))
     ops = []
@@ -432,6 +500,30 @@ def frame_errors(seed):
         + [(1, word(kp=1, ks=1, kg=1, table_index=1))] + [(2, 0)] * 4 \
         + [(1, word(kp=1, ks=1, kg=1, table_index=1, alarm_clear=True))] + [(2, 0)] * 12
     schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 58 - 900, ops)
+
+    # a ch_sub error on the ch_sof pair of a short frame in each of the eight slots (one count
+    # each), the same error after a short frame (two slots turn bad in one cycle), an error
+    # on the last pair, and a frame of exactly 512 pairs whose only error is its wrap
+    for frame in range(58, 66):
+        plan.shapes[frame] = chain(short_frame(64 + 16 * (frame % 8)), wrong_sub(0, 1 + frame % 15))
+    plan.shapes[67] = short_frame(100)
+    plan.shapes[68] = wrong_sub(0, 7)
+    plan.shapes[70] = wrong_sub(255, 2)
+    plan.shapes[72] = double_frame(0)
+
+    # one-pair frames, every other one with a ch_sub error, run the error count into
+    # saturation by one and by two, then clean frames refill the slots
+    for frame in range(74, 74 + 264):
+        plan.shapes[frame] = chain(short_frame(1), wrong_sub(0, 9)) if frame % 2 and frame < 334 else short_frame(1)
+
+    # a 512-pair frame in slot 7 once the other slots are good again. Its wrap reaches pair
+    # 14's block position without a frame start, so that start is valid on prev_good alone,
+    # and the idle cycles before the wrap keep it 128 cycles clear of pair 7's start.
+    plan.shapes[351] = double_frame(20)
+    plan.frames = 355
+    ops_in_frames(plan, frame_starts(plan), [(66, 2, 0), (69, 2, 0), (71, 2, 0), (73, 2, 0), (338, 2, 0), (340, 2, 0),
+                                              (342, 1, word(kp=1, ks=1, kg=1, table_index=15, alarm_clear=True)),
+                                              (345, 2, 0), (347, 2, 0), (353, 2, 0)])
     return plan
 
 
@@ -595,6 +687,22 @@ def control_sweep(plan, timeline, domain, steps, make_word):
     timeline.frames(2)
 
 
+def release_sweep(plan, timeline, domain, offsets, make_word):
+    # resets released two to five cycles before a frame start, which still runs on the core's
+    # defaults. Each release adds an extra toggle, so a write between the two passes gives
+    # every offset both levels of the control flag.
+    line = max(timeline.ring_free, timeline.sof + 60)
+    for turn in range(2):
+        timeline.op(line, 1, make_word(turn))
+        for offset in offsets:
+            sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free + 40))
+            plan.reset(domain, sof - offset - RESET_LINES)
+            timeline.next_sof(sof + 256)
+        line = timeline.sof + 60
+    timeline.op(line, 2)
+    timeline.frames(2)
+
+
 def core_reset(seed):
     rng = random.Random(seed)
     plan = Plan('core_reset', seed, Spectrum(random_impairments(rng), seed, noise=0.002), frames=0)
@@ -606,6 +714,8 @@ def core_reset(seed):
     status_sweep(plan, timeline, 'core', 16)
     control_sweep(plan, timeline, 'core', 9,
                   lambda step: word(kp=1, ks=1, kg=1, table_index=step, bypass=bool(step % 2)))
+    release_sweep(plan, timeline, 'core', range(2, 6),
+                  lambda turn: word(kp=1, ks=1, kg=1, table_index=4 + turn, bypass=True))
     return plan
 
 
