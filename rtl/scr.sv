@@ -105,9 +105,9 @@ module scr (
   logic [15:0]  status_p;
   logic [15:0]  status_s;
 
-  logic [2:0]   ctrl_kg;
-  logic [2:0]   ctrl_kp;
-  logic [2:0]   ctrl_ks;
+  logic [2:0]   ctrl_next_kg;
+  logic [2:0]   ctrl_next_kp;
+  logic [2:0]   ctrl_next_ks;
   logic [15:0]  ctrl_floor;
   logic         ctrl_freeze;
   logic [3:0]   ctrl_index;
@@ -293,9 +293,9 @@ module scr (
     .sum_im       (sum_im),
     .pow_u        (pow_u),
     .pow_l        (pow_l),
-    .ctrl_kg      (ctrl_kg),
-    .ctrl_kp      (ctrl_kp),
-    .ctrl_ks      (ctrl_ks),
+    .ctrl_next_kg (ctrl_next_kg),
+    .ctrl_next_kp (ctrl_next_kp),
+    .ctrl_next_ks (ctrl_next_ks),
     .ctrl_floor   (ctrl_floor),
     .ctrl_freeze  (ctrl_freeze),
     .tab_rd_index (tab_rd_index),
@@ -408,9 +408,9 @@ module scr (
     .sts_lock           (sts_lock),
     .sts_alarm          (sts_alarm),
     .sof_event          (sof_event),
-    .ctrl_kg            (ctrl_kg),
-    .ctrl_kp            (ctrl_kp),
-    .ctrl_ks            (ctrl_ks),
+    .ctrl_next_kg       (ctrl_next_kg),
+    .ctrl_next_kp       (ctrl_next_kp),
+    .ctrl_next_ks       (ctrl_next_ks),
     .ctrl_floor         (ctrl_floor),
     .ctrl_freeze        (ctrl_freeze),
     .ctrl_bypass        (),

@@ -13,9 +13,9 @@ module scr_loop
   input  logic [143:0] sum_im,
   input  logic [36:0]  pow_u,
   input  logic [36:0]  pow_l,
-  input  logic [2:0]   ctrl_kg,
-  input  logic [2:0]   ctrl_kp,
-  input  logic [2:0]   ctrl_ks,
+  input  logic [2:0]   ctrl_next_kg,
+  input  logic [2:0]   ctrl_next_kp,
+  input  logic [2:0]   ctrl_next_ks,
   input  logic [15:0]  ctrl_floor,
   input  logic         ctrl_freeze,
   output logic [3:0]   tab_rd_index,
@@ -104,7 +104,11 @@ module scr_loop
   logic signed [15:0] sigma;
   logic [15:0]        phase_offset;
   logic [15:0]        phi;
+  logic signed [17:0] slope_base;
+  logic [15:0]        phase_base;
+  logic               total_pending;
   logic signed [17:0] slope_total;
+  logic [15:0]        phase_total;
   logic [15:0]        phase_error;
   logic signed [15:0] slope_error;
 
@@ -121,8 +125,8 @@ module scr_loop
   logic               locked;
   logic [22:0]        phase_step;
   logic signed [23:0] slope_step;
-  logic signed [23:0] slope_next;
   logic signed [23:0] gain_step;
+  logic signed [23:0] slope_next;
   logic signed [24:0] gain_next;
 
   // the shifts go in constant steps so that resource sharing in synthesis never merges
@@ -354,25 +358,43 @@ module scr_loop
   assign slope_product = 34'(slope_sum) * 34'sd6554;
   assign phase_product = 34'(phase_sum) * 34'sd6554;
   assign phi = psi_first + phase_offset;
-  assign slope_total = 18'(sigma) + 18'($signed(table_slope1)) - 18'($signed(table_slope0));
+
+  // the table terms of both errors settle in the cycle after the table copy, long before the errors
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_base <= '0;
+      phase_base <= '0;
+    end else begin
+      slope_base <= 18'($signed(table_slope1)) - 18'($signed(table_slope0));
+      phase_base <= table_phase1 - table_phase0 - 16'(table_slope0 * 16'd28);
+    end
+  end
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       measure_pending <= 1'b0;
       error_pending <= 1'b0;
+      total_pending <= 1'b0;
       sigma <= '0;
       phase_offset <= '0;
+      slope_total <= '0;
+      phase_total <= '0;
       phase_error <= '0;
       slope_error <= '0;
     end else begin
       measure_pending <= step_pending & (vector_index == 3'd4);
       error_pending <= measure_pending;
+      total_pending <= error_pending;
       if (measure_pending) begin
         sigma <= 16'(slope_product >>> 16);
         phase_offset <= 16'(phase_product >>> 16);
       end
       if (error_pending) begin
-        phase_error <= phi + table_phase1 - table_phase0 - 16'(table_slope0 * 16'd28);
+        slope_total <= 18'(sigma) + slope_base;
+        phase_total <= phi + phase_base;
+      end
+      if (total_pending) begin
+        phase_error <= phase_total;
         if (slope_total > 18'sd32767)
           slope_error <= 16'sd32767;
         else if (slope_total < -18'sd32768)
@@ -456,10 +478,22 @@ module scr_loop
       lock[pair] <= locked & ~below_floor;
   end
 
-  assign phase_step = 23'($signed(phase_error)) << ~ctrl_kp;
-  assign slope_step = 24'(slope_error) <<< ~ctrl_ks;
+  // shifted errors
+  // the steps take the shift gains that are in force in the next cycle, so the write cycle uses its own
+  // gains while the shifts stay off the paths into the table
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_step <= '0;
+      slope_step <= '0;
+      gain_step <= '0;
+    end else begin
+      phase_step <= 23'($signed(phase_error)) << ~ctrl_next_kp;
+      slope_step <= 24'(slope_error) <<< ~ctrl_next_ks;
+      gain_step <= gain_correction >>> ctrl_next_kg;
+    end
+  end
+
   assign slope_next = 24'($signed(stored_slope)) - slope_step;
-  assign gain_step = gain_correction >>> ctrl_kg;
   assign gain_next = 25'(stored_gain) - 25'(gain_step);
 
   assign tab_wr_en = apply & ~below_floor & ~ctrl_freeze;

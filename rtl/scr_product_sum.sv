@@ -1,16 +1,20 @@
 module scr_product_sum (
-  input  logic signed [15:0] factor_a,
+  input  logic [7:0]         one_a,
+  input  logic [7:0]         two_a,
+  input  logic [7:0]         sign_a,
   input  logic signed [15:0] multiplicand_a,
-  input  logic signed [15:0] factor_b,
+  input  logic [7:0]         one_b,
+  input  logic [7:0]         two_b,
+  input  logic [7:0]         sign_b,
   input  logic signed [15:0] multiplicand_b,
-  input  logic               subtract_b,
-  output logic [36:0]        sum,
-  output logic [36:0]        carry
+  input  logic [36:0]        addend,
+  output logic [2:0][36:0]   partial
 );
 
-  // sum + carry = factor_a * multiplicand_a +/- factor_b * multiplicand_b, modulo 2^37
+  // the three partial rows add up to addend + a * multiplicand_a + b * multiplicand_b, modulo 2^37,
+  // where the factors a and b come in as their radix-4 booth digits (one, two, sign), and inverted signs negate
 
-  localparam int ROWS = 17;
+  localparam int ROWS = 18;
 
   // each partial product is kept as {~sign, value[16:0]}, which is the signed value plus 2^17,
   // and the constant row takes the 2^(17 + 2j) offsets of all 16 rows back out
@@ -29,7 +33,6 @@ module scr_product_sum (
     compress[1] = ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  logic [16:0]       factor_bits [2];
   logic signed [15:0] multiplicand [2];
   logic [7:0]        one [2];
   logic [7:0]        two [2];
@@ -41,22 +44,20 @@ module scr_product_sum (
   logic [36:0]       level2 [8];
   logic [36:0]       level3 [6];
   logic [36:0]       level4 [4];
-  logic [36:0]       level5 [3];
 
-  assign factor_bits[0] = {factor_a, 1'b0};
-  assign factor_bits[1] = {factor_b, 1'b0};
+  assign one[0] = one_a;
+  assign two[0] = two_a;
+  assign negative[0] = sign_a;
   assign multiplicand[0] = multiplicand_a;
+  assign one[1] = one_b;
+  assign two[1] = two_b;
+  assign negative[1] = sign_b;
   assign multiplicand[1] = multiplicand_b;
 
-  // radix-4 booth digits of the factor
-  // a subtracted product flips the sign of every digit
+  // digit multiples of the multiplicand
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < 8; j++) begin
-        one[p][j] = factor_bits[p][2*j+1] ^ factor_bits[p][2*j];
-        two[p][j] = (factor_bits[p][2*j+2] & ~factor_bits[p][2*j+1] & ~factor_bits[p][2*j])
-                  | (~factor_bits[p][2*j+2] & factor_bits[p][2*j+1] & factor_bits[p][2*j]);
-        negative[p][j] = factor_bits[p][2*j+2] ^ (p == 1 && subtract_b);
         if (two[p][j])
           magnitude[p][j] = {multiplicand[p][15], multiplicand[p], 1'b0};
         else if (one[p][j])
@@ -81,14 +82,14 @@ module scr_product_sum (
     rows[16] = OFFSET;
     rows[16][14] = negative[0][7] ^ negative[1][7];
     rows[16][15] = negative[0][7] & negative[1][7];
+    rows[17] = addend;
   end
 
-  // carry-save tree, 17 rows to 2
+  // carry-save tree, 18 rows to 3 in five levels
+  // the last level to two rows is left to the next pipeline stage
   always_comb begin
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 6; i++)
       {level1[2*i+1], level1[2*i]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
-    level1[10] = rows[15];
-    level1[11] = rows[16];
     for (int i = 0; i < 4; i++)
       {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
     for (int i = 0; i < 2; i++)
@@ -97,9 +98,8 @@ module scr_product_sum (
     level3[5] = level2[7];
     for (int i = 0; i < 2; i++)
       {level4[2*i+1], level4[2*i]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2]);
-    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-    {carry, sum} = compress(level5[0], level5[1], level5[2]);
+    {partial[1], partial[0]} = compress(level4[0], level4[1], level4[2]);
+    partial[2] = level4[3];
   end
 
 endmodule

@@ -15,9 +15,9 @@ module scr_ring
   output logic        sts_lock,
   output logic        sts_alarm,
   input  logic        sof_event,
-  output logic [2:0]  ctrl_kg,
-  output logic [2:0]  ctrl_kp,
-  output logic [2:0]  ctrl_ks,
+  output logic [2:0]  ctrl_next_kg,
+  output logic [2:0]  ctrl_next_kp,
+  output logic [2:0]  ctrl_next_ks,
   output logic [15:0] ctrl_floor,
   output logic        ctrl_freeze,
   output logic        ctrl_bypass,
@@ -71,6 +71,9 @@ module scr_ring
   logic [31:0] pending;
   logic        pending_valid;
   logic        control_apply;
+  logic [2:0]  ctrl_kg;
+  logic [2:0]  ctrl_kp;
+  logic [2:0]  ctrl_ks;
   logic        control_clock;
   logic        status_request;
   logic        publish_pending;
@@ -277,6 +280,9 @@ module scr_ring
   // control in force from the pair with ch_sof on
   assign control_apply = sof_event & pending_valid;
   assign ctrl_next_bypass = control_apply ? pending[26] : ctrl_bypass;
+  assign ctrl_next_kg = control_apply ? pending[18:16] : ctrl_kg;
+  assign ctrl_next_kp = control_apply ? pending[21:19] : ctrl_kp;
+  assign ctrl_next_ks = control_apply ? pending[24:22] : ctrl_ks;
   assign alarm_clear = control_apply & pending[27];
 
   scr_clock_gate u_gate_control (
