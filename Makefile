@@ -12,16 +12,16 @@ FLOW = flow/settings.tcl flow/open.tcl
 TIMING = flow/timing.tcl constraints/scr_func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan macros pins grid place report check-floorplan ci clean FORCE
+.PHONY: all synth scan floorplan macros pins grid place report cts route final gds check-floorplan ci signoff clean FORCE
 
-all: report
+all: final views
 
 # stage NAME, SCRIPT, INPUT, EXTRA: $(BUILD)/NAME.odb from flow/SCRIPT.tcl reading $(BUILD)/INPUT,
 # redone when the content of its script, settings, input or extra files changes
 define stage
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^macro \|^scan chain\|^scan flops" $(BUILD)/logs/$(1).log || true
+	@grep -h "^floorplan:\|^macro \|^scan chain\|^scan flops\|^cloned registers" $(BUILD)/logs/$(1).log || true
 $(BUILD)/$(1).stamp: $(BUILD)/$(3) flow/$(2).tcl $(FLOW) $(4) FORCE | $(BUILD)/logs
 	@scripts/stamp $$@ $(BUILD)/$(3) flow/$(2).tcl $(FLOW) $(4)
 endef
@@ -42,8 +42,20 @@ $(eval $(call stage,2_2_macros,macros,2_1_floorplan.odb))
 $(eval $(call stage,2_3_pins,pins,2_2_macros.odb))
 $(eval $(call stage,2_4_grid,pdn,2_3_pins.odb))
 $(eval $(call stage,3_1_global,global_place,2_4_grid.odb,$(TIMING)))
-$(eval $(call stage,3_2_chains,scan_chains,3_1_global.odb,$(TIMING)))
-$(eval $(call stage,3_place,detail_place,3_2_chains.odb,$(TIMING)))
+$(eval $(call stage,3_2_clone,clone,3_1_global.odb))
+$(eval $(call stage,3_3_chains,scan_chains,3_2_clone.odb,$(TIMING)))
+$(eval $(call stage,3_place,detail_place,3_3_chains.odb,$(TIMING)))
+$(eval $(call stage,4_cts,cts,3_place.odb,$(TIMING)))
+$(eval $(call stage,5_route,route,4_cts.odb,$(TIMING)))
+$(eval $(call stage,5_1_eco,eco,5_route.odb,$(TIMING)))
+$(eval $(call stage,6_final,final,5_1_eco.odb))
+
+# layout from the routed DEF with the kit's cell and memory GDS
+$(BUILD)/6_final.gds: $(BUILD)/6_final.gds.stamp
+	DEF=$(BUILD)/6_final.def GDS=$@ klayout -zz -r flow/gds.py > $(BUILD)/logs/6_final.gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_final.gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/6_final.gds.log
+$(BUILD)/6_final.gds.stamp: $(BUILD)/6_final.odb flow/gds.py FORCE
+	@scripts/stamp $@ $(BUILD)/6_final.odb flow/gds.py
 
 # timing, electrical and setup reports of a placed stage, with a picture
 define report
@@ -55,6 +67,8 @@ $(BUILD)/$(1).report.stamp: $(BUILD)/$(1).odb flow/report.tcl flow/image.py $(FL
 	@scripts/stamp $$@ $(BUILD)/$(1).odb flow/report.tcl flow/image.py $(FLOW) $(TIMING)
 endef
 $(eval $(call report,3_place))
+$(eval $(call report,4_cts))
+$(eval $(call report,6_final))
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_scan.odb
@@ -64,6 +78,10 @@ pins: $(BUILD)/2_3_pins.odb
 grid: $(BUILD)/2_4_grid.odb
 place: $(BUILD)/3_place.odb
 report: $(BUILD)/reports/3_place.summary.txt
+cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts.summary.txt
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.summary.txt
+gds: $(BUILD)/6_final.gds
 
 # floorplan and scan targets on the placed design and on a settings file
 SETTINGS ?= flow/settings.tcl
@@ -73,5 +91,15 @@ check-floorplan: $(BUILD)/3_place.odb
 ci:
 	scripts/ci
 
+# the whole sign-off and the own checks, from the sources to GDS; the own checks run whatever the verdict
+signoff: final views
+	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) own-checks && exit $$status
+
 clean:
 	rm -rf $(BUILD)
+
+# own checks: scan shift, four-state reset, clocks, utilisation, TopMetal2
+include scripts/checks.mk
+
+# hand-off views
+include flow/views.mk

@@ -25,14 +25,15 @@ Bench runs are named by their case file in ``tests/cases``.
        The loop compared the measured phase step with P(q+1) - P(q), so it drove every phase to P(1) and put a step of 28 x 328 LSB (about 50 degrees) on 14 clean boundaries.
      - The phase error is taken against P(q+1) - P(q) - 28 S(q) modulo a turn, and the slope error against S(q+1) - S(q).
      - ``common_slope``
-     - not yet run
+     - passes, bench on commit 3ae13b2
    * - DR-2
      - serious
      - The measured gain step is a log2 ratio, but it was compared with the linear difference of the U2.14 entries.
        At G(0) = 1.0 and a true ratio of 1.5 the loop settled at 1.585 (0.47 dB off), and at G = 2.0 it settled at 2.585 instead of 3.0 (1.3 dB).
      - The gain error is taken against log2 G(q+1) - log2 G(q) and clamped, and the gain saturates within U2.14.
      - ``gain_ratio``
-     - not yet run
+     - passes, bench on commit 3ae13b2.
+       The U2.14 gain limit is not reached in this run.
    * - DR-3
      - serious
      - At a boundary, pair (s, 0) read phase and slope in cycle 2 while pair (s-1, 15) read gain in cycle 3 from the same register.
@@ -40,7 +41,9 @@ Bench runs are named by their case file in ``tests/cases``.
      - One coefficient register per subchannel, read by both lanes' multipliers and phase paths in the same cycle.
        Its load is fixed by DR-15.
      - ``workload`` on the RTL and on the routed netlist, ``gaps``
-     - not yet run
+     - partly: ``workload`` and ``gaps`` pass on the RTL, bench on commit 3ae13b2.
+       In ``workload`` 877 subchannel boundaries join different coefficients, and in ``gaps`` 130 boundaries have invalid cycles between the two pairs.
+       The routed netlist has not been simulated.
    * - DR-4
      - serious
      - Seven rotator directions per stage were seven carry-propagate adds of about 1.75 ns each, about 12 ns against a 5.85 ns stage.
@@ -58,7 +61,11 @@ Bench runs are named by their case file in ``tests/cases``.
        After either reset the sender toggles once more with stable data, and the receiver takes its last-seen flag from its settled synchronizer.
        Completed by DR-14 and DR-17.
      - ``core_reset``, ``ring_reset``, ``both_resets``, with each reset released in each cycle of a handshake, a ring access in the first cycle after it, and several clock phases
-     - not yet run
+     - partly: the three runs pass, bench on commit 3ae13b2, at one ring phase each (38.3, 1.9 and 26.1 ns).
+       Resets are asserted in steps of two ``clk`` cycles through the 200 ns after a publish and at a few points around a control update.
+       The control flag is at both levels before a core reset, and a ring shift or capture starts in the first ring cycle after at least 16 releases of each run.
+       Releases inside a handshake fall only 152 to 195 ns after a publish, none falls within 50 ns of a control update, and no ``ring_update`` comes within 35 ring cycles of a release.
+       A mix of old and default bits cannot appear in a zero-delay simulation.
    * - DR-6
      - serious
      - After reset, pair 0 read slots 1 to 7 that had never been written (unknown in simulation, stale in silicon) and updated entry 1.
@@ -69,7 +76,10 @@ Bench runs are named by their case file in ``tests/cases``.
        Refined by DR-13.
        A frame found long only at position 256 does not cancel a pair whose write came earlier, because that pair's words were taken before the end under a checked ``ch_sub``.
      - ``first_blocks``, four-state reset simulation
-     - not yet run
+     - partly: ``first_blocks`` passes, bench on commit 3ae13b2.
+       It sends 220 pairs before the first ``ch_sof``, pair 0 starts in block 1 with slots 1 to 7 empty and is not valid, entry 1 is first written in block 2, and no status read shows the alarm.
+       The run has no long frame.
+       The four-state reset simulation has not been run, and the bench is two-state, so unwritten SRAM words hold random values instead of X.
    * - DR-7
      - serious
      - With subchannel 5 muted, pair 4's lower power was 0 and log2 had no value.
@@ -77,20 +87,25 @@ Bench runs are named by their case file in ``tests/cases``.
      - A pair with either edge power below the power floor from the ring is not updated and clears its lock flag.
        The gain error is clamped.
      - ``muted``
-     - not yet run
+     - passes, bench on commit 3ae13b2.
+       Pairs 4 and 5 (subchannel 5 muted) and 10 and 11 (subchannel 11 at noise level) are never written.
+       The gain error clamp is not reached in this run.
    * - DR-8
      - minor
      - The start rule gave cycle 256 of frame 6 for pair 14, which an 8-bit frame position never reaches, or which wraps into pair 13's run.
      - Starts are placed on an 11-bit block position and listed in full.
      - start-position assertion in every bench run
-     - not yet run
+     - not run: the RTL and the testbench contain no start-position assertion.
+       The start positions are checked only through the output data and status reads, which match the model in every bench run on commit 3ae13b2.
    * - DR-9
      - minor
      - A short frame 7 moved pair 0's start to 12 cycles before pair 14 finished, so the loop got 52 cycles and the RTL had no rule for it.
      - A start that comes fewer than 128 cycles after the previous accepted start is dropped, and the pair waits one block.
        The loop writes at a fixed 184 cycles after the start.
      - ``frame_errors``
-     - not yet run
+     - partly: ``frame_errors`` passes, bench on commit 3ae13b2, and drops 37 starts, the first of them pair 14 after a short frame 6.
+       Every dropped start and the start before it are invalid, and the model gives the same outputs and status reads without the drop rule.
+       A start dropped next to a valid start, as in this case, is not run.
    * - DR-10
      - minor
      - The stage and input budgets used plain-flop figures.
@@ -120,7 +135,9 @@ Bench runs are named by their case file in ``tests/cases``.
        Validity is decided once at the start, with the current slot tested as filling or through its ``prev_good`` bit.
        An error event between the start and the write cancels the pair.
      - ``first_blocks``, ``frame_errors``
-     - not yet run
+     - passes, bench on commit 3ae13b2.
+       In ``first_blocks`` the start of pair 14 in block 1 is rejected by its ``prev_good`` test alone, and entries 7 and 15 are first written in block 2.
+       In ``frame_errors`` four valid starts are cancelled by a later error and four starts are rejected by a bad current slot.
    * - DR-14
      - serious
      - The extra toggle after a reset could reach a receiver that had not yet seen the reset end.
@@ -128,7 +145,8 @@ Bench runs are named by their case file in ``tests/cases``.
      - After a reset the receiver settles its flag synchronizer and then raises a ready level, which crosses back to the sender.
        The sender makes its extra toggle only once it sees ready.
      - ``core_reset``, ``ring_reset``, ``both_resets``
-     - not yet run
+     - passes, bench on commit 3ae13b2, at one ring phase per run.
+       At every ring reset release the core side leaves reset before the ring side has settled, which is the case of this row.
    * - DR-15
      - serious
      - The coefficient register loaded at the edge after the pair with j = 15, from the subchannel predicted by the pair counter.
@@ -136,14 +154,16 @@ Bench runs are named by their case file in ``tests/cases``.
      - An alignment stage (R2) lets the register load at the end of C1 of the j = 0 pair itself, from entry 0 when that pair carries ``ch_sof``.
        The latency becomes 11 cycles, and 12 with DR-18.
      - ``frame_errors``, ``bypass_freeze``, latency assertion in every bench run
-     - not yet run
+     - passes, bench on commit 3ae13b2.
+       ``frame_errors`` ends frames early at the start of subchannels 4 to 11 and inside subchannels 0, 6, 8, 12 and 15, and every run checks a latency of 12 cycles.
    * - DR-16
      - serious
      - The shifted loop errors were cut to whole table LSBs.
        With a shift gain of k an error below 2^k LSB gave no update, so a loop stopped short by up to 2^k - 1 LSB (at k = 7 a slope error of 127 LSB per bin, about 22 degrees at bin 31).
      - Each table value carries 7 fraction bits below its 16-bit value, so every shift from 0 to 7 keeps the whole error.
      - ``small_steps``
-     - not yet run
+     - partly: ``small_steps`` passes, bench on commit 3ae13b2, at shift gains of 6 with slope steps of 63 LSB per bin.
+       No bench run writes the table at shift gains of 3, 4, 5 or 7.
    * - DR-17
      - serious
      - The control shadow had an asynchronous reset.
@@ -151,7 +171,8 @@ Bench runs are named by their case file in ``tests/cases``.
      - The crossing source registers (the shadow and the core status register) have no asynchronous reset.
        They hold through a reset and take their defaults synchronously when it ends.
      - ``ring_reset``, ``both_resets``
-     - not yet run
+     - partly: both runs pass, bench on commit 3ae13b2, at one ring phase each, with ring resets asserted from 12.5 ns before to 8.9 ns after the core samples a control update.
+       A word corrupted inside a flop's setup window cannot appear in a zero-delay simulation, so these runs do not show the hazard.
    * - DR-18
      - serious
      - With ``ROT_ITERATIONS`` = 12 in five rotator stages (3, 3, 2, 2, 2), the two stages of three iterations missed setup by up to 1.66 ns after the first full placement at the slow corner with scan flops, OCV and uncertainty.
@@ -159,4 +180,5 @@ Bench runs are named by their case file in ``tests/cases``.
      - Six rotator stages of two iterations each.
        The latency becomes 12 cycles, equal to the limit, for every accepted ``ROT_ITERATIONS``.
      - placed timing report, every bench run's latency check
-     - not yet run
+     - partly: every bench run on commit 3ae13b2 passes its latency check at 12 cycles, with ``ROT_ITERATIONS`` = 12 only.
+       The placed timing report has not been run.

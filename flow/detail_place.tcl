@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $build/3_2_chains.odb
+read_db $build/3_3_chains.odb
 source flow/timing.tcl
 estimate_parasitics -placement
 

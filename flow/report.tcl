@@ -1,8 +1,22 @@
 source flow/open.tcl
 set stage $::env(STAGE)
 read_db $build/$stage.odb
+
+# extracted parasitics where the stage has them, read ahead of the port budgets
+set spef $build/$stage.spef
+if {[file exists $spef]} {
+  foreach corner $corner_names {
+    read_spef -corner $corner $spef
+  }
+}
+# from the tree on, clocks propagate and the port budgets follow their mean arrival
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 source flow/timing.tcl
-estimate_parasitics -placement
+if {![file exists $spef]} {
+  estimate_parasitics -placement
+}
 
 # path groups for the report
 set memories [get_cells -filter "ref_name == $sram_master" *]
@@ -44,7 +58,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts $summary [format "cells %d, cell area %.0f um2" [llength [[ord::get_db_block] getInsts]] $area]
 close $summary
 puts [exec cat $prefix.summary.txt]
-write_def $build/$stage.def
+if {$stage ne "6_final"} {
+  write_def $build/$stage.def
+}
 
 # an unconstrained endpoint stops the flow
 set unconstrained [exec cat $prefix.check_setup.txt]

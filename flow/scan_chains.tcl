@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $build/3_1_global.odb
+read_db $build/3_2_clone.odb
 set block [ord::get_db_block]
 
 # the clock port behind a flop, through clock gates and buffers
@@ -155,4 +155,4 @@ close $report
 source flow/timing.tcl
 buffer_ports -inputs -outputs
 
-write_db $build/3_2_chains.odb
+write_db $build/3_3_chains.odb

@@ -73,6 +73,27 @@ set sram_strap_pitch 20.0
 set place_density 0.60
 set timing_driven_placement 1
 
+# cloning of the coefficient register, one copy for each cluster of loads
+set clone_registers {coef_*_reg u_table.coef_*}
+set clone_clusters 2
+set clone_min_spread 100.0
+set clone_unbuffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# clock tree: leaves of at most 8 sinks and repeaters on long trunks, for the kit's fanout limit of 8
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_root_buffer sg13g2_buf_8
+set tree_cluster_size 8
+set tree_cluster_diameter 60
+set tree_buffer_distance 100
+set hold_margin 0.05
+
+# repair on the extracted routed design, with margin for sign-off's own extraction
+set eco_setup_margin 0.03
+
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,31 @@
+source flow/open.tcl
+read_db $build/3_place.odb
+source flow/timing.tcl
+estimate_parasitics -placement
+
+# trees of both clocks, with the memories' clock pins and the port registers as sinks
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter \
+  -distance_between_buffers $tree_buffer_distance -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $reports/4_cts.skew.txt
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+source flow/timing.tcl
+estimate_parasitics -placement
+
+# setup at the slow corner, then hold at both
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $build/4_cts.odb

@@ -1,0 +1,26 @@
+source flow/open.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# global route, with Metal2 and Metal3 held back for pin access
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/5_route.congestion.rpt -verbose
+
+# antennas, by diodes beside the gates
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+check_placement
+global_connect
+
+# plain fill before detailed routing, no decap because it breaks M1.b
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supplies
+
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+check_antennas -report_file $reports/5_route.antenna.txt
+
+write_db $build/5_route.odb

@@ -1,0 +1,5 @@
+source flow/open.tcl
+set mode $::env(MODE)
+read_db $build/6_final.odb
+source flow/view_timing.tcl
+write_sdc -no_timestamp $build/views/$::env(DESIGN)_$mode.sdc

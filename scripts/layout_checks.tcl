@@ -1,0 +1,97 @@
+source flow/settings.tcl
+set work $::env(WORK)
+
+# cell area over core area, memories included and fill left out
+proc utilisation {file} {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $file
+  set block [[$database getChip] getBlock]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set core [$block getCoreArea]
+  set ratio [expr {$area / ([$core dx] * double([$core dy]))}]
+  odb::dbDatabase_destroy $database
+  return $ratio
+}
+set figures [open $work/layout.txt w]
+foreach {name stage} [list placed 3_place final $::env(STAGE)] {
+  set ratio [utilisation $::env(BUILD_DIR)/$stage.odb]
+  puts [format "utilisation %s (%s): %.1f%%" $name $stage [expr {100 * $ratio}]]
+  puts $figures [format "utilisation_%s %.3f ratio" $name $ratio]
+}
+close $figures
+
+read_db $::env(BUILD_DIR)/$::env(STAGE).odb
+set block [ord::get_db_block]
+
+# a deliberate fault for the checks' own tests
+if {[file extension $::env(CASE)] eq ".tcl"} {
+  source $::env(CASE)
+}
+
+# every TopMetal2 shape of the database, in um
+set boxes [open $work/topmetal2_boxes.txt w]
+proc topmetal2 {owner box} {
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+    puts $::boxes "[ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] $owner"
+  }
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        topmetal2 [$net getName] $box
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia]} {
+        topmetal2 [$net getName] $shape
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      topmetal2 [$bterm getName] $box
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  topmetal2 obstruction [$obstruction getBBox]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  foreach box [$master getObstructions] {
+    topmetal2 $name $box
+  }
+  foreach mterm [$master getMTerms] {
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        topmetal2 $name $box
+      }
+    }
+  }
+}
+close $boxes
+
+# wires extracted once for every corner and mode, the kit's rules having a single corner
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $work/extracted.spef
+    break
+  }
+}
