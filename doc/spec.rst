@@ -793,9 +793,14 @@ Floorplan
 =========
 
 The outline is a rectangle of about 1.6:1 at 52% starting utilization.
-The size follows from the cell estimate below.
+The floorplan script sizes the core from the synthesized cells and the four SRAMs, so the outline is fixed with the RTL.
 
-.. list-table:: Size estimate
+Size
+----
+
+The plan estimated the cells by unit as below.
+
+.. list-table:: Size estimate of the plan
    :header-rows: 1
    :widths: 40 20 40
 
@@ -824,11 +829,42 @@ The size follows from the cell estimate below.
      - 3,600
      - 28,000 to 31,000
 
-At 64 um2 per scan flop and about 10 um2 per other cell the cells take about 0.49 mm2.
-The four SRAMs (702.83 x 136.97 um each) take 0.385 mm2.
-At 52% the core is about 1.68 mm2, which at 1.6:1 is about 1,640 x 1,025 um.
-A margin of 20 um on each side for the pins gives a die of about 1,680 x 1,065 um.
-The cell count and the die size are set at the first synthesis and fixed at RTL freeze.
+At 64 um2 per scan flop and about 10 um2 per other cell, the plan put the cells at about 0.49 mm2 and the core at about 1,640 x 1,025 um.
+
+Synthesis gives far more.
+The first synthesis (commit e053097, ``ROT_ITERATIONS`` = 12, the lowest accepted value and so the one nearest the plan) had 49,016 cells without the mapper's buffers and 4,103 flops.
+At the frozen RTL (commit 3ae13b2) the netlist has 48,765 cells without the mapper's buffers (100,290 with them) and 4,568 flops, from the run of placement 04.
+The planned size is therefore corrected to about 49,000 cells and 4,600 flops, with the four SRAMs.
+The difference from the plan was not broken down by unit.
+
+.. list-table:: Outline at RTL freeze (commit 3ae13b2, run of placement 04)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Value
+     - Note
+   * - standard cells
+     - 708,931 um2
+     - after scan replacement
+   * - SRAMs
+     - 385,067 um2
+     - four of 702.83 x 136.97 um
+   * - core
+     - 1,832.64 x 1,145.34 um
+     - 1.600:1, 52.1% utilization
+   * - die
+     - 1,872.96 x 1,190.70 um
+     - 2,230,133 um2
+   * - margins
+     - 20.16 um east and west, 22.68 um north and south
+     - on the site and row grids
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3ae13b2, with ``ROT_ITERATIONS`` = 12 and the outline above.
+From then on the layout may change only through the flow and its ECO stage, and a change of the RTL needs the review and a new outline.
 
 .. list-table:: SRAM placement
    :header-rows: 1

@@ -1,0 +1,91 @@
+Malachite-SCR runs
+==================
+
+Every run is on the full design at the specification's clock, at the slow corner for setup (1.08 V, 125 C) with 5% derates, the specification's uncertainty and scan flops in.
+Hold is at the fast corner (1.32 V, -40 C) and is not judged before the clock tree, since the clocks are ideal until then.
+Area is the standard-cell area without the SRAMs.
+A dash marks a figure that the run does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - placement 01
+     - e053097
+     - placement
+     - -1.661
+     - -76.7
+     - -
+     - -
+     - -
+     - 795,101
+     - place-01
+   * - placement 02
+     - be95b9d
+     - placement
+     - -1.053
+     - -20.6
+     - -
+     - -
+     - -
+     - 757,824
+     - place-02
+   * - placement 03
+     - 0b71944 and the correlator change
+     - placement
+     - -1.803
+     - -490.8
+     - -
+     - -
+     - -
+     - 768,836
+     - place-03
+   * - placement 04
+     - 3ae13b2
+     - placement
+     - -0.282
+     - -9.8
+     - -
+     - -
+     - -
+     - 777,245
+     - place-03
+   * - placement 05
+     - 3ae13b2 and loop adders
+     - placement
+     - -1.364
+     - -18.5
+     - -
+     - -
+     - -
+     - 778,243
+     - place-05
+   * - placement 06
+     - 3ae13b2 and loop and lane adders
+     - placement
+     - -1.026
+     - -34.4
+     - -
+     - -
+     - -
+     - 827,588
+     - place-05
+   * - tree 01
+     - 3ae13b2
+     - clock tree
+     - -0.134
+     - -0.4
+     - 0.017
+     - -
+     - -
+     - 818,949
+     - tree-01
