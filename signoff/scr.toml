@@ -7,7 +7,7 @@ layout = "6_final"
 [files]
 synth = "build/scr/1_synth.v"
 odb = "build/scr/$layout.odb"
-gds = "build/scr/6_final.gds"
+gds = "build/scr/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
