@@ -89,3 +89,23 @@ A dash marks a figure that the run does not give.
      - -
      - 818,949
      - tree-01
+   * - route 01
+     - 3ae13b2
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - route-01
+   * - sign-off 01
+     - 3ae13b2, flow dbd0162
+     - whole sign-off, no ECO
+     - -14.192
+     - -819.9
+     - -0.069
+     - 0
+     - 0
+     - 819,613
+     - signoff-01
