@@ -41,6 +41,9 @@ proc topmetal2 {owner box} {
     puts $::boxes "[ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] $owner"
   }
 }
+# signal wires are decoded for their layers only, since no signal may use TopMetal2 at all
+set decoder [odb::dbWireDecoder]
+set signal_topmetal2 0
 foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
@@ -51,12 +54,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia]} {
-        topmetal2 [$net getName] $shape
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+        incr signal_topmetal2
       }
     }
   }
+}
+puts "signal wire segments on TopMetal2: $signal_topmetal2"
+if {$signal_topmetal2} {
+  error "$signal_topmetal2 signal wire segments on TopMetal2"
 }
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {

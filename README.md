@@ -32,7 +32,7 @@ The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, with 5% d
 | DRC, LVS | no marker | DRC clean; LVS **2 shorts** | sign-off 01 |
 | antennas | none | **12 nets** over the ratio | sign-off 01 |
 | power | not stated | 56.8 mW on the workload run (typical corner) | sign-off 01 |
-| clock insertion and skew (own measurement) | not stated | `clk` 1.317 to 1.863 ns, skew 0.545 ns (slow, tree, estimated wires) | tree 01 |
+| clock insertion and skew (own measurement) | not stated | `clk` 1.919 to 2.762 ns, skew 0.843 ns; `clk_ring` 1.119 to 1.343 ns, skew 0.223 ns (slow, extracted); no clock-path slew limit in the SDC | own checks on the database of sign-off 01 |
 
 ## Status
 
@@ -48,14 +48,13 @@ Closed:
 - bench, coverage (100% of lines, 99.7% of branches) and mutants (26 of 30, and 19 of 20 in control logic) pass in CI
 - placed timing within 5% of the period (placement 04)
 - in sign-off 01: gatesim (the latency check on the final netlist), equivalence, RTL match, structure, crossings, placement, macros, grid, routing, DRC, power, IR drop, corners, parasitics, SDC, constraints and exceptions pass
-- the own checks (scan shift through every chain, four-state reset, utilisation, TopMetal2) pass on the final database and fail on their deliberate faults
+- the own checks (scan shift through all 8 chains of the final netlist, four-state reset, clock insertion, skew and slew, utilisation, TopMetal2) pass on the final database and fail on their deliberate faults
 
 Open:
 
 - routed setup (-14.19 ns), hold (-0.074 ns), slew and capacitance miss on nets that detailed routing detoured around the channel between the south SRAMs (runs/signoff-01.rst); the ECO stage stops on that database (RSZ-0074), so the next step is to relieve the congestion there at global route and to make the ECO reroute the detoured nets
 - 12 antenna violations, 2 LVS shorts and the clock slew of 17 ring registers at the typical corner (326 ps against 150)
 - `make signoff` from a clean clone rebuilt the placed and tree databases byte for byte and stopped at the ECO stage; the route of that clone was taken from the identical route 01, which ran stage by stage
-- the own clock measurement on the final database had not finished when these figures were taken
 - five mutants survive, and no bench run tells them apart from the design: the first stage of the control-ready synchronizer without reset, the read enable of `u_hist_le` stuck at 1, bit 1 of the ring's control settle count stuck at 1, the input unit's slot states without reset, and the correlator's busy flag never cleared by its last sums; they were argued from the RTL to have no effect at the ports, which no test shows
 - the locked planned size (62,000 cells) is twice the statement of work's 31,000, and the netlist (48,760 logic cells) lies between them; the specification's Size section gives the corrected plan
 
