@@ -47,7 +47,7 @@ $(eval $(call stage,3_3_chains,scan_chains,3_2_clone.odb,$(TIMING)))
 $(eval $(call stage,3_place,detail_place,3_3_chains.odb,$(TIMING)))
 $(eval $(call stage,4_cts,cts,3_place.odb,$(TIMING)))
 $(eval $(call stage,5_route,route,4_cts.odb,$(TIMING)))
-$(eval $(call stage,5_1_eco,eco,5_route.odb,$(TIMING)))
+$(eval $(call stage,5_1_eco,eco,5_route.odb,$(TIMING) flow/extract.tcl))
 $(eval $(call stage,6_final,final,5_1_eco.odb))
 
 # layout from the routed DEF with the kit's cell and memory GDS

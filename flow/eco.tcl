@@ -4,32 +4,150 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/5_1_eco.before.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $build/5_1_eco.before.spef
+proc report_slack {stage} {
+  foreach corner $::corner_names {
+    puts [format "%s: %s setup %.3f ns, hold %.3f ns" $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
 }
-foreach corner $corner_names {
-  puts [format "before eco: %s setup %.3f ns, hold %.3f ns" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+
+# the bounding box of a net's routed wire
+set decoder [odb::dbWireDecoder]
+proc wire_box {wire} {
+  $::decoder begin $wire
+  set xs {}
+  set ys {}
+  while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$::decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# global routes for the nets without wires, then detailed routing of those; the routed wires already
+# block their tracks, so no layer is held back, and the detailed router settles any overflow that is left
+proc route_again {nets round} {
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  global_route -congestion_report_file $::reports/5_1_eco.$round.congestion.rpt -allow_congestion -verbose
+  detailed_route -output_drc $::reports/5_1_eco.$round.drc.rpt -verbose 1
+}
+
+# extraction runs in a session of its own, because it rewrites the wires of the database it reads and
+# drops the router's patches, which the next detailed routing pass would then find as violations
+proc extract {round} {
+  set database $::build/5_1_eco.$round.odb
+  set spef $::build/5_1_eco.$round.spef
+  write_db $database
+  exec env DB=$database SPEF=$spef openroad -exit -no_init flow/extract.tcl > $::build/logs/5_1_eco.$round.extract.log 2>@1
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+}
+
+# the kit's Magic extraction merges two cuts at exactly the minimum spacing (its Via1 and Via2 input
+# rules grow each cut by 110 nm), which sign-off's LVS then reports as a short; the cell that takes both
+# nets is swapped for the next drive strength, whose other pin positions move the router's access vias
+proc close_cuts {swap} {
+  set cuts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $::decoder begin [$net getWire]
+    while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode != $odb::dbWireDecoder_TECH_VIA} continue
+      set layer [string range [[$::decoder getTechVia] getName] 0 3]
+      if {$layer in {Via1 Via2}} {
+        lassign [$::decoder getPoint] x y
+        dict lappend cuts "$layer x $y" [list $x $net]
+        dict lappend cuts "$layer y $x" [list $y $net]
+      }
+    }
+  }
+  set pitch [ord::microns_to_dbu 0.41]
+  set cells [dict create]
+  set pairs 0
+  dict for {line list} $cuts {
+    set list [lsort -integer -index 0 $list]
+    for {set i 1} {$i < [llength $list]} {incr i} {
+      lassign [lindex $list [expr {$i - 1}]] first first_net
+      lassign [lindex $list $i] second second_net
+      if {$first_net eq $second_net || $second - $first > $pitch} continue
+      incr pairs
+      foreach iterm [$first_net getITerms] {
+        set inst [$iterm getInst]
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq $second_net} {
+            dict set cells [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $pairs pairs of cuts at the minimum spacing, on [dict size $cells] cells"
+  if {!$swap} {
+    return $pairs
+  }
+  foreach inst [dict values $cells] {
+    set master [[$inst getMaster] getName]
+    regexp {^(.*_)(\d+)$} $master -> family drive
+    set larger NULL
+    foreach strength {2 4 8} {
+      if {$strength > $drive && $larger eq "NULL"} {
+        set larger [[ord::get_db] findMaster $family$strength]
+      }
+    }
+    if {$larger eq "NULL"} {
+      error "no larger cell than $master for [$inst getName]"
+    }
+    $inst swapMaster $larger
+    puts "eco: [$inst getName] from $master to [$larger getName] for cuts at the minimum spacing"
+  }
+  return [dict size $cells]
+}
+
+# routed parasitics
+extract routed
+report_slack "routed"
+
+# nets that the detailed router took far outside their pins' box on its last iterations; they are
+# routed again with the repair below, since their extra wire loads the drivers
+set detour_limit [ord::microns_to_dbu 40.0]
+set detoured [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set pins [$net getTermBBox]
+  lassign [wire_box [$net getWire]] x0 y0 x1 y1
+  set excess [expr {max(0, [$pins xMin] - $x0) + max(0, [$pins yMin] - $y0) + max(0, $x1 - [$pins xMax]) + max(0, $y1 - [$pins yMax])}]
+  if {$excess > $detour_limit} {
+    dict set detoured [$net getName] $net
+  }
 }
 
 # cells as they stand, to find what the repair moves
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
-global_route -start_incremental
+# slew, load, setup, then hold at both corners, on the extracted wires; the nets that the repair
+# changes are timed on wire load models until the final extraction
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+close_cuts 1
 detailed_placement
+report_slack "repaired"
 
-# every net of a new, moved or resized cell is routed again
-set touched {}
+# every net of a new, moved or resized cell is routed again, with the detoured nets
+set touched $detoured
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -45,17 +163,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "eco: $added cells added, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_1_eco.congestion.rpt
+puts "eco: $added cells added, [dict size $touched] nets routed again, [dict size $detoured] of them detoured"
+route_again $touched repair
 
-detailed_route -output_drc $reports/5_1_eco.drc.rpt -verbose 1
+# antennas of the new wires, by diodes and another pass of the router
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+  route_again {} antenna$round
+}
+check_antennas -report_file $reports/5_1_eco.antenna.txt
+close_cuts 0
+
 filler_placement $fill_cells
 check_placement
 global_connect
 check_supplies
-check_antennas -report_file $reports/5_1_eco.antenna.txt
 
 write_db $build/5_1_eco.odb
