@@ -116,17 +116,19 @@ proc close_cuts {swap} {
 extract routed
 report_slack "routed"
 
-# nets that the detailed router took far outside their pins' box on its last iterations; they are
-# routed again with the repair below, since their extra wire loads the drivers
+# nets that the detailed router took far outside their pins' box on its last iterations, around the
+# channels between the memories; routed again they detour the same way, so a failing one gets a
+# stronger driver where the cell comes in a larger size, and otherwise a buffer at its driver, and a
+# detoured clock net gets the next larger clock buffer for its slew
 set detour_limit [ord::microns_to_dbu 40.0]
-set detoured [dict create]
+set detoured {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
   set pins [$net getTermBBox]
   lassign [wire_box [$net getWire]] x0 y0 x1 y1
   set excess [expr {max(0, [$pins xMin] - $x0) + max(0, [$pins yMin] - $y0) + max(0, $x1 - [$pins xMax]) + max(0, $y1 - [$pins yMax])}]
   if {$excess > $detour_limit} {
-    dict set detoured [$net getName] $net
+    lappend detoured $net
   }
 }
 
@@ -137,6 +139,49 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# drivers of the failing detoured nets
+set resized 0
+set buffered 0
+foreach net $detoured {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  set pin [get_pins -quiet [$driver getName]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$driver getName]]]
+  }
+  if {$pin eq ""} {
+    error "no timing pin for [$driver getName]"
+  }
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  if {!$clock && [get_property $pin slack_max] >= 0} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  regexp {^(.*_)(\d+)$} $master -> family drive
+  set larger NULL
+  foreach strength {2 4 8 16} {
+    if {$larger eq "NULL" && $strength > $drive && ($clock || $strength >= 4)} {
+      set larger [[ord::get_db] findMaster $family$strength]
+    }
+  }
+  if {$larger ne "NULL"} {
+    $inst swapMaster $larger
+    incr resized
+  } elseif {!$clock} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_detour_buffer -net_name eco_detour_net
+    incr buffered
+  }
+}
+puts "eco: [llength $detoured] detoured nets, $resized drivers resized and $buffered buffered on failing ones"
+report_slack "detours driven"
+
 # slew, load, setup, then hold at both corners, on the extracted wires; the nets that the repair
 # changes are timed on wire load models until the final extraction
 repair_design
@@ -146,8 +191,8 @@ close_cuts 1
 detailed_placement
 report_slack "repaired"
 
-# every net of a new, moved or resized cell is routed again, with the detoured nets
-set touched $detoured
+# every net of a new, moved or resized cell is routed again
+set touched [dict create]
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -163,7 +208,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $added cells added, [dict size $touched] nets routed again, [dict size $detoured] of them detoured"
+puts "eco: $added cells added, [dict size $touched] nets routed again"
 route_again $touched repair
 
 # antennas of the new wires, by diodes and another pass of the router
