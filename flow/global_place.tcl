@@ -12,4 +12,10 @@ if {$timing_driven_placement} {
 }
 global_placement {*}$options
 
+# the pockets between the memories cap only the global placer's density; the detailed placer treats a
+# partial blockage as a full one and would move every cell out of them into the channel mouths
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 write_db $build/3_1_global.odb
