@@ -122,6 +122,7 @@ Bench runs are named by their case file in ``tests/cases``.
      - placed timing report, hold at both corners after the clock tree with the count of hold cells
      - partly: the run of tree 01 (commit 3ae13b2) inserted 226 hold buffers and met hold at both corners on estimated parasitics (fast corner +0.017 ns).
        On the routed and extracted database of sign-off 01, hold misses by 0.069 ns at the fast corner on 73 endpoints, mostly SRAM address inputs.
+       Tree 02 (commit 696ca22) inserted 252 hold buffers and met hold at both corners on estimated parasitics (fast corner +0.048 ns), and has not yet been routed to the end.
    * - DR-12
      - minor
      - The gap between the SRAMs in each row was given without halos.

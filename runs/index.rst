@@ -109,3 +109,33 @@ A dash marks a figure that the run does not give.
      - 0
      - 819,613
      - signoff-01
+   * - ECO 01
+     - ce729a7, on route 01
+     - ECO, stopped in detailed routing
+     - -6.290 (before routing, changed nets on wire-load models)
+     - -
+     - 0.050 (fast, same)
+     - 0
+     - 53,328 (router, iteration 0)
+     - -
+     - eco-01
+   * - placement 07
+     - 696ca22
+     - placement
+     - -0.045
+     - -0.2
+     - -
+     - -
+     - -
+     - 777,245
+     - place-07
+   * - tree 02
+     - 696ca22
+     - clock tree
+     - -0.303
+     - -0.3
+     - 0.048
+     - -
+     - -
+     - 820,114
+     - place-07

@@ -17,7 +17,7 @@ The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, with 5% d
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk`, setup | 7.14 ns | **missed**: -14.19 ns routed and extracted (553 endpoints), after -0.282 ns placed and -0.134 ns after the tree | sign-off 01, placement 04, tree 01 |
+| core clock `clk`, setup | 7.14 ns | **missed**: -14.19 ns routed and extracted (553 endpoints), after -0.282 ns placed and -0.134 ns after the tree; with the pocket fix -0.045 ns placed and -0.303 ns after the tree (one clock gating check), not yet routed to the end | sign-off 01, placements 04 and 07, trees 01 and 02 |
 | hold | 50 ps uncertainty, both corners | **missed**: -0.069 ns fast (73 endpoints), -0.074 ns slow | sign-off 01 |
 | ring clock `clk_ring` | 50 ns | met | sign-off 01 |
 | scan shift | 40 ns on both clocks, 8 chains | setup met (+0.318 ns), hold missed as in function; all 8 chains shift through in the own simulation of the final netlist | sign-off 01, own checks |
@@ -39,26 +39,33 @@ The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, with 5% d
 The design is **not signed off**.
 The RTL is frozen at commit 3ae13b2 (specification, section RTL freeze).
 The whole design, with the four SRAMs, both lanes, the 16-entry table, the correlator, the loop unit and the ring, has been placed, clocked, routed and streamed to GDS at full size, and one whole sign-off run in both modes has been made on it (sign-off 01).
-Its verdict was SIGNOFF FAIL with antenna, lvs, slack, clocks and electrical failing, and every miss now stands in `signoff/pending` with its figure.
+Its verdict was SIGNOFF FAIL with antenna, lvs, slack, clocks and electrical failing, and every miss stands in `signoff/pending` with its figure and cause.
+
+The routed setup miss has been traced to placement.
+The detailed placer treated the 50% blockages over the channels between the SRAMs as full ones and packed their cells into the channel mouths, where route 01 detoured 766 of its 775 detoured nets.
+The pockets now cap only the global placer (commit 696ca22), and placement 07 and tree 02 of that flow show the mouths relieved (runs/place-07.rst).
+Route 02 on it was started and had not finished when these records were written.
 
 Closed:
 
 - specification, interface specification, integration notes and the review table with the runs that cover each finding
 - bit-exact reference model and the generated bench vectors
 - bench, coverage (100% of lines, 99.7% of branches) and mutants (26 of 30, and 19 of 20 in control logic) pass in CI
-- placed timing within 5% of the period (placement 04)
+- placed timing within 5% of the period (placements 04 and 07)
 - in sign-off 01: gatesim (the latency check on the final netlist), equivalence, RTL match, structure, crossings, placement, macros, grid, routing, DRC, power, IR drop, corners, parasitics, SDC, constraints and exceptions pass
-- the own checks (scan shift through all 8 chains of the final netlist, four-state reset, clock insertion, skew and slew, utilisation, TopMetal2) pass on the final database and fail on their deliberate faults
+- the own checks (scan shift through all 8 chains of the final netlist, four-state reset, clock insertion, skew and slew, utilisation, TopMetal2) pass on the final database of sign-off 01 and fail on their deliberate faults
+- `make route` from a clean clone of commit 0263f96 rebuilt route 01 byte for byte
 
 Open:
 
-- routed setup (-14.19 ns), hold (-0.074 ns), slew and capacitance miss on nets that detailed routing detoured around the channel between the south SRAMs (runs/signoff-01.rst); the ECO stage stops on that database (RSZ-0074), so the next step is to relieve the congestion there at global route and to make the ECO reroute the detoured nets
-- 12 antenna violations, 2 LVS shorts and the clock slew of 17 ring registers at the typical corner (326 ps against 150)
-- `make signoff` from a clean clone rebuilt the placed and tree databases byte for byte and stopped at the ECO stage; the route of that clone was taken from the identical route 01, which ran stage by stage
+- routed setup (-14.19 ns), hold (-0.074 ns), slew and capacitance, and the clock slew of 17 ring registers at the typical corner (326 ps against 150) miss in sign-off 01; route 02 with the pocket fix has to be finished, repaired by the ECO stage and signed off
+- the ECO stage (`flow/eco.tcl`) now extracts in a session of its own, repairs hold at both corners, drives detoured nets harder, upsizes cells under minimum-spaced cuts and repairs antennas after detailed routing; on route 01 its detailed routing did not settle in useful time (ECO 01), so none of this has yet been seen in a routed result
+- 12 antenna violations and 2 LVS shorts of sign-off 01; the shorts are two Via1 cuts at exactly the minimum spacing, which the kit's Magic input rule merges, and which the ECO stage now avoids
+- `make signoff` from a clean clone has not yet run to the end in one go: the clean clone of commit 0263f96 reached the ECO stage, which was stopped for the reason above
 - five mutants survive, and no bench run tells them apart from the design: the first stage of the control-ready synchronizer without reset, the read enable of `u_hist_le` stuck at 1, bit 1 of the ring's control settle count stuck at 1, the input unit's slot states without reset, and the correlator's busy flag never cleared by its last sums; they were argued from the RTL to have no effect at the ports, which no test shows
 - the locked planned size (62,000 cells) is twice the statement of work's 31,000, and the netlist (48,760 logic cells) lies between them; the specification's Size section gives the corrected plan
 
-The figures are from commit 3ae13b2 (RTL) with the flow of commits 9cb8f90 and dbd0162.
+The sign-off figures are from commit 3ae13b2 (RTL) with the flow of commits 9cb8f90 and dbd0162.
 
 ## Layout of the repository
 
@@ -70,7 +77,7 @@ The figures are from commit 3ae13b2 (RTL) with the flow of commits 9cb8f90 and d
 | `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/settings.tcl` |
-| `scripts/` | CI, content stamps, floorplan check and the own sign-off scripts |
+| `scripts/` | CI, content stamps, floorplan check, the own sign-off scripts and the placement tile density script |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
