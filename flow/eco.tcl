@@ -37,7 +37,20 @@ proc route_again {nets round} {
     set_global_routing_layer_adjustment $layer 0.0
   }
   global_route -congestion_report_file $::reports/5_1_eco.$round.congestion.rpt -allow_congestion -verbose
-  detailed_route -output_drc $::reports/5_1_eco.$round.drc.rpt -verbose 1
+
+  # on a routed database the router can lose the pin connection of a net between its iterations
+  # (DRT-0206) and then stops without writing; another seed takes another order of the repair
+  foreach seed {0 7 13} {
+    set options [list -output_drc $::reports/5_1_eco.$round.drc.rpt -verbose 1]
+    if {$seed} {
+      lappend options -or_seed $seed
+    }
+    if {![catch {detailed_route {*}$options} message]} {
+      return
+    }
+    puts "eco: detailed routing with seed $seed stopped: $message"
+  }
+  error "detailed routing of the $round pass stopped with every seed"
 }
 
 # extraction runs in a session of its own, because it rewrites the wires of the database it reads and

@@ -96,3 +96,48 @@ Global routing, with the layer adjustments of route 01, again ended without over
     [INFO GRT-0018] Total wirelength: 3580588 um
 
 Route 01 had 4,135,377 um, with 21.7% of Metal4 and 22.1% of Metal5 in use.
+
+Detailed routing
+----------------
+
+Two rounds of antenna repair at global route inserted 24 jumpers and 43 diodes, and fill went in before detailed routing, as in route 01.
+The router then settled in 33 minutes, where route 01 took 3 hours 20 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+   * - Violations, route 01
+     - 51,796
+     - 24,334
+     - 23,804
+     - 2,969
+     - 1,268
+     - 854
+     - 721
+     - 364
+   * - Violations, route 02
+     - 46,028
+     - 20,662
+     - 19,580
+     - 1,001
+     - 52
+     - 6
+     - 2
+     - 0
+
+Iteration 3 took 13 minutes (28 in route 01), and no stubborn-tile iteration was needed.
+The check after routing found 14 nets over an antenna ratio::
+
+    [INFO ANT-0002] Found 14 net violations.
+    [INFO ANT-0001] Found 16 pin violations.
+
+The clean clone went on with ``make signoff`` from this database.
