@@ -43,7 +43,7 @@ Bench runs are named by their case file in ``tests/cases``.
      - ``workload`` on the RTL and on the routed netlist, ``gaps``
      - partly: ``workload`` and ``gaps`` pass on the RTL, bench on commit 3ae13b2.
        In ``workload`` 877 subchannel boundaries join different coefficients, and in ``gaps`` 130 boundaries have invalid cycles between the two pairs.
-       The routed netlist passes the same runs in sign-off 01 (gatesim), whose routed timing still misses setup.
+       The routed netlist passes the same runs in sign-offs 01 and 02 (gatesim), whose routed timing still misses setup (by 0.314 ns in sign-off 02).
    * - DR-4
      - serious
      - Seven rotator directions per stage were seven carry-propagate adds of about 1.75 ns each, about 12 ns against a 5.85 ns stage.
@@ -122,7 +122,8 @@ Bench runs are named by their case file in ``tests/cases``.
      - placed timing report, hold at both corners after the clock tree with the count of hold cells
      - partly: the run of tree 01 (commit 3ae13b2) inserted 226 hold buffers and met hold at both corners on estimated parasitics (fast corner +0.017 ns).
        On the routed and extracted database of sign-off 01, hold misses by 0.069 ns at the fast corner on 73 endpoints, mostly SRAM address inputs.
-       Tree 02 (commit 696ca22) inserted 252 hold buffers and met hold at both corners on estimated parasitics (fast corner +0.048 ns), and has not yet been routed to the end.
+       Tree 02 (commit 696ca22) inserted 252 hold buffers and met hold at both corners on estimated parasitics (fast corner +0.048 ns).
+       In sign-off 02, after 98 more hold buffers from the ECO stage, hold misses by 0.048 ns at the fast corner on 3 SRAM data inputs.
    * - DR-12
      - minor
      - The gap between the SRAMs in each row was given without halos.

@@ -139,3 +139,23 @@ A dash marks a figure that the run does not give.
      - -
      - 820,114
      - place-07
+   * - route 02
+     - 696ca22
+     - detailed route
+     - -0.125 (extracted, before the ECO)
+     - -
+     - -0.061 (fast, same)
+     - 0
+     - 0
+     - -
+     - place-07
+   * - sign-off 02
+     - 696ca22, ECO of d48ebe2
+     - whole sign-off, with ECO
+     - -0.314
+     - -4.8
+     - -0.048
+     - 0
+     - 0
+     - 822,240
+     - signoff-02

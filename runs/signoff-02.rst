@@ -43,7 +43,12 @@ Failed and open items of the run::
     FAIL  antenna, clocks, lvs: nothing fails under the pending rows scr:antenna:*, scr:clocks:*, scr:lvs:shorts
 
 The last line means that the antenna violations, the ring registers' clock slew and the two LVS shorts of sign-off 01 are gone, so those pending rows have been removed.
-DRC_RESULT
+DRC passed (3 of 3 items, 1,234 s), as did gatesim, equivalence, crossings, IR drop, power and the goals, and the verdict was::
+
+    SIGNOFF FAIL scr (not signed off): 22 passed; failed: routing, antenna, lvs, parasitics, clocks, record;
+      open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record check failed because ``make signoff`` runs without ``--record``, so ``runs/signoff.csv`` still held the figures of sign-off 01 (setup -14.192 ns, 3.18 m of wire).
 
 .. list-table::
    :header-rows: 1
@@ -93,4 +98,26 @@ What failed or went unchecked
 
 Every miss above stands in ``signoff/pending``.
 The own checks of ``make signoff`` ran after the command, with the results below.
-OWN_RESULT
+They passed, 7 of 7, each seen to fail on its deliberate fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - scan shift
+     - 8 chains, 4,585 flops shifted through in 1,320 cycles of the final netlist
+   * - four-state reset
+     - no control output unknown after reset (1,287 core and 184 ring checks)
+   * - ``clk`` insertion and skew, slow
+     - 2.005 to 2.578 ns, skew 0.573 ns
+   * - ``clk_ring`` insertion and skew, slow
+     - 1.191 to 1.331 ns, skew 0.140 ns
+   * - ``clk`` insertion and skew, fast
+     - 0.887 to 1.117 ns, skew 0.230 ns
+   * - clock-path slew
+     - worst 0.249 ns slow and 0.123 ns fast; the constraints set no clock slew limit
+   * - utilization
+     - 55.4% placed, 57.5% final
+   * - TopMetal2
+     - nothing drawn, in the database or the GDS

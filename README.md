@@ -7,44 +7,44 @@ It is hardened as one flat IHP SG13G2 block, `scr`, at 140 MHz, with four two-po
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed block of route 01 (RTL of commit 3ae13b2): the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between them. The placement of the same run is in runs/place.png.
+The picture is the final block of sign-off 02 (route 02 with the ECO, RTL of commit 3ae13b2): the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included. The placement picture of placement 04 is in runs/place.png.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the frozen RTL (commit 3ae13b2).
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, with 5% derates, the specification's uncertainty and scan flops in.
-"Sign-off 01" is the whole `signoff run` on the routed database of route 01 (runs/signoff-01.rst).
+"Sign-off 02" is the whole `signoff run` of `make signoff` in a clean clone, on route 02 with the ECO (runs/signoff-02.rst), and "sign-off 01" the first run, on route 01 without it (runs/signoff-01.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk`, setup | 7.14 ns | **missed**: -14.19 ns routed and extracted (553 endpoints), after -0.282 ns placed and -0.134 ns after the tree; with the pocket fix -0.045 ns placed and -0.303 ns after the tree (one clock gating check), not yet routed to the end | sign-off 01, placements 04 and 07, trees 01 and 02 |
-| hold | 50 ps uncertainty, both corners | **missed**: -0.069 ns fast (73 endpoints), -0.074 ns slow | sign-off 01 |
-| ring clock `clk_ring` | 50 ns | met | sign-off 01 |
-| scan shift | 40 ns on both clocks, 8 chains | setup met (+0.318 ns), hold missed as in function; all 8 chains shift through in the own simulation of the final netlist | sign-off 01, own checks |
-| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met after the tree; in the routed design the misses above are inside the block | tree 01, sign-off 01 |
-| latency | 12 cycles, fixed | 12 cycles in every bench run, on the RTL and on the synthesized and final netlists | sign-off 01 (bench, gatesim) |
-| throughput | 2 bins per cycle | 2.00 | sign-off 01 (bench) |
+| core clock `clk`, setup | 7.14 ns | **missed** by 0.314 ns at the slow corner (60 endpoints, the worst the correlator's clock gating check); met at the typical (+1.383 ns) and fast corners; sign-off 01 had -14.19 ns | sign-off 02 |
+| hold | 50 ps uncertainty, both corners | **missed** by 0.048 ns at the fast corner on 3 SRAM data inputs; met at the slow corner (+0.016 ns) | sign-off 02 |
+| ring clock `clk_ring` | 50 ns | met | sign-off 02 |
+| scan shift | 40 ns on both clocks, 8 chains | met (setup +2.318 ns, hold +0.038 ns); all 8 chains shift through in the own simulation of the final netlist | sign-off 02, own checks |
+| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met | sign-off 02 |
+| latency | 12 cycles, fixed | 12 cycles in every bench run, on the RTL and on the synthesized and final netlists | sign-off 02 (bench, gatesim) |
+| throughput | 2 bins per cycle | 2.00 | sign-off 02 (bench) |
 | outline | about 1.6:1 at 52% | core 1,832.64 x 1,145.34 um (1.600:1) at 52.1%; die 1,872.96 x 1,190.70 um (2.23 mm2) | placement 04 |
-| planned size | 31,000 cells (statement of work), 62,000 (locked limits) | 48,760 logic cells, 4,568 registers | sign-off 01 |
+| planned size | 31,000 cells (statement of work), 62,000 (locked limits) | 48,760 logic cells, 4,568 registers | sign-off 02 |
 | edges and SRAM pins | inputs west, outputs east, ring and status north, SRAM pins to the core | held by the floorplan check | CI |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 01 (routing), own checks |
-| static IR drop | 3% per rail | 0.077% | sign-off 01 |
-| DRC, LVS | no marker | DRC clean; LVS **2 shorts** | sign-off 01 |
-| antennas | none | **12 nets** over the ratio | sign-off 01 |
-| power | not stated | 56.8 mW on the workload run (typical corner) | sign-off 01 |
-| clock insertion and skew (own measurement) | not stated | `clk` 1.919 to 2.762 ns, skew 0.843 ns; `clk_ring` 1.119 to 1.343 ns, skew 0.223 ns (slow, extracted); no clock-path slew limit in the SDC | own checks on the database of sign-off 01 |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 02 (routing), own checks |
+| static IR drop | 3% per rail | 0.134% (1.61 mV) | sign-off 02 |
+| DRC, LVS | no marker | DRC clean; LVS **5 opens** left by the ECO stage | sign-off 02 |
+| antennas | none | none | sign-off 02 |
+| power | not stated | 55.8 mW on the workload run (typical corner), 14.5 mW of it in the clocks | sign-off 02 |
+| clock insertion and skew (own measurement) | not stated | `clk` 2.005 to 2.578 ns, skew 0.573 ns; `clk_ring` 1.191 to 1.331 ns, skew 0.140 ns (slow, extracted); clock-path slew 0.249 ns at most, and the SDC sets no limit | own checks on the database of sign-off 02 |
 
 ## Status
 
 The design is **not signed off**.
 The RTL is frozen at commit 3ae13b2 (specification, section RTL freeze).
-The whole design, with the four SRAMs, both lanes, the 16-entry table, the correlator, the loop unit and the ring, has been placed, clocked, routed and streamed to GDS at full size, and one whole sign-off run in both modes has been made on it (sign-off 01).
-Its verdict was SIGNOFF FAIL with antenna, lvs, slack, clocks and electrical failing, and every miss stands in `signoff/pending` with its figure and cause.
+The whole design, with the four SRAMs, both lanes, the 16-entry table, the correlator, the loop unit and the ring, has been placed, clocked, routed, repaired by the ECO stage and streamed to GDS at full size, and `make signoff` in a clean clone rebuilt every result from synthesis to GDS and ran the whole sign-off in both modes and the own checks (sign-off 02).
+Its verdict was SIGNOFF FAIL: routing, LVS and parasitics fail on 5 nets that the ECO stage left open, slack and electrical are open, and antenna, clocks and record failed only because their pending rows and recorded figures were those of sign-off 01.
+Every miss stands in `signoff/pending` with its figure and cause.
 
-The routed setup miss has been traced to placement.
+The routed setup miss of sign-off 01 (-14.19 ns) was traced to placement.
 The detailed placer treated the 50% blockages over the channels between the SRAMs as full ones and packed their cells into the channel mouths, where route 01 detoured 766 of its 775 detoured nets.
-The pockets now cap only the global placer (commit 696ca22), and placement 07 and tree 02 of that flow show the mouths relieved (runs/place-07.rst).
-Route 02 on it was started and had not finished when these records were written.
+With the pockets capping only the global placer (commit 696ca22), detailed routing took 33 minutes in place of 3 hours 20 minutes, and no net detoured (runs/place-07.rst).
 
 Closed:
 
@@ -52,20 +52,17 @@ Closed:
 - bit-exact reference model and the generated bench vectors
 - bench, coverage (100% of lines, 99.7% of branches) and mutants (26 of 30, and 19 of 20 in control logic) pass in CI
 - placed timing within 5% of the period (placements 04 and 07)
-- in sign-off 01: gatesim (the latency check on the final netlist), equivalence, RTL match, structure, crossings, placement, macros, grid, routing, DRC, power, IR drop, corners, parasitics, SDC, constraints and exceptions pass
-- the own checks (scan shift through all 8 chains of the final netlist, four-state reset, clock insertion, skew and slew, utilisation, TopMetal2) pass on the final database of sign-off 01 and fail on their deliberate faults
-- `make route` from a clean clone of commit 0263f96 rebuilt route 01 byte for byte
+- in sign-off 02: gatesim (the latency check on the final netlist), equivalence, RTL match, structure, crossings, placement, macros, grid, DRC, power, IR drop, corners, SDC, constraints, exceptions and goals pass, and no antenna violation, LVS short or clock slew miss is left
+- the own checks (scan shift through all 8 chains of the final netlist, four-state reset, clock insertion, skew and slew, utilisation, TopMetal2) pass on the final database of sign-off 02 and fail on their deliberate faults
 
 Open:
 
-- routed setup (-14.19 ns), hold (-0.074 ns), slew and capacitance, and the clock slew of 17 ring registers at the typical corner (326 ps against 150) miss in sign-off 01; route 02 with the pocket fix has to be finished, repaired by the ECO stage and signed off
-- the ECO stage (`flow/eco.tcl`) now extracts in a session of its own, repairs hold at both corners, drives detoured nets harder, upsizes cells under minimum-spaced cuts and repairs antennas after detailed routing; on route 01 its detailed routing did not settle in useful time (ECO 01), so none of this has yet been seen in a routed result
-- 12 antenna violations and 2 LVS shorts of sign-off 01; the shorts are two Via1 cuts at exactly the minimum spacing, which the kit's Magic input rule merges, and which the ECO stage now avoids
-- `make signoff` from a clean clone has not yet run to the end in one go: the clean clone of commit 0263f96 reached the ECO stage, which was stopped for the reason above
+- setup misses by 0.314 ns at the slow corner on 60 endpoints, the worst the clock gating check of the correlator's gate, which already failed after the tree (tree 02); hold misses by 0.048 ns at the fast corner on 3 SRAM data inputs
+- 5 open nets from the ECO stage: its antenna diodes moved a cloned coefficient register without routing its nets again, and a routing pass that stopped with DRT-0206 left one net in two pieces; `flow/eco.tcl` now routes those nets again, which has not yet run through a whole sign-off
+- two read-data outputs of one SRAM load 72 to 89 fF against the SRAM's own limit of 64 fF
+- one Metal2 short marker pair of the router's own checker, between a reset buffer's net and a via-stack pad of the TopMetal1 grid, which sign-off's DRC and LVS did not report
 - five mutants survive, and no bench run tells them apart from the design: the first stage of the control-ready synchronizer without reset, the read enable of `u_hist_le` stuck at 1, bit 1 of the ring's control settle count stuck at 1, the input unit's slot states without reset, and the correlator's busy flag never cleared by its last sums; they were argued from the RTL to have no effect at the ports, which no test shows
 - the locked planned size (62,000 cells) is twice the statement of work's 31,000, and the netlist (48,760 logic cells) lies between them; the specification's Size section gives the corrected plan
-
-The sign-off figures are from commit 3ae13b2 (RTL) with the flow of commits 9cb8f90 and dbd0162.
 
 ## Layout of the repository
 
