@@ -30,17 +30,20 @@ proc wire_box {wire} {
 # global routes for the nets without wires, then detailed routing of those; the routed wires already
 # block their tracks, so no layer is held back, and the detailed router settles any overflow that is left
 proc route_again {nets round} {
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach {layer adjustment} $::route_adjustments {
-    set_global_routing_layer_adjustment $layer 0.0
-  }
-  global_route -congestion_report_file $::reports/5_1_eco.$round.congestion.rpt -allow_congestion -verbose
-
-  # on a routed database the router can lose the pin connection of a net between its iterations
-  # (DRT-0206) and then stops without writing; another seed takes another order of the repair
   foreach seed {0 7 13} {
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    foreach {layer adjustment} $::route_adjustments {
+      set_global_routing_layer_adjustment $layer 0.0
+    }
+    global_route -congestion_report_file $::reports/5_1_eco.$round.congestion.rpt -allow_congestion -verbose
+
+    # on a routed database the router can lose the pin connection of a net between its iterations
+    # (DRT-0206) and stop, leaving part of its work behind; the pass is then made again from the same
+    # nets with another seed
     set options [list -output_drc $::reports/5_1_eco.$round.drc.rpt -verbose 1]
     if {$seed} {
       lappend options -or_seed $seed
@@ -51,6 +54,41 @@ proc route_again {nets round} {
     puts "eco: detailed routing with seed $seed stopped: $message"
   }
   error "detailed routing of the $round pass stopped with every seed"
+}
+
+# what routing depends on for each cell: place, orientation, master and the net on each pin, so that
+# flips and pin swaps count as changes as well as moves and resizes
+proc signature {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
+
+proc placement {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [signature $inst]
+  }
+  return $cells
+}
+
+# the nets of every cell that a step added or changed
+proc moved_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
 }
 
 # extraction runs in a session of its own, because it rewrites the wires of the database it reads and
@@ -145,12 +183,9 @@ foreach net [$block getNets] {
   }
 }
 
-# cells as they stand, to find what the repair moves
+# cells as they stand, to find what the repair changes
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [placement]
 
 # drivers of the failing detoured nets
 set resized 0
@@ -204,30 +239,17 @@ close_cuts 1
 detailed_placement
 report_slack "repaired"
 
-# every net of a new, moved or resized cell is routed again
-set touched [dict create]
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-puts "eco: $added cells added, [dict size $touched] nets routed again"
+# every net of a new or changed cell is routed again
+set touched [moved_nets $before]
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
 route_again $touched repair
 
-# antennas of the new wires, by diodes and another pass of the router
+# antennas of the new wires, by diodes and another pass of the router; placing the diodes moves
+# neighbouring cells, whose nets are routed again too
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  set before [placement]
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
-  route_again {} antenna$round
+  route_again [moved_nets $before] antenna$round
 }
 check_antennas -report_file $reports/5_1_eco.antenna.txt
 close_cuts 0
