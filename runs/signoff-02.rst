@@ -89,8 +89,10 @@ Diagnosis
 
 Of the setup misses, the tool's report lists the clock gating check of the correlator's gate first, which already failed after the tree (tree 02, -0.303 ns) and which the ECO's repair left, then the loop unit's gain error and two registers of lane 1 (-0.314, -0.200, -0.184 and -0.177 ns). The other endpoints were not read one by one.
 The five opens are the ECO's own.
-Placing the antenna diodes moved ``coef_gain[10]_reg_clone1``, whose four nets were not routed again, and the routing pass that stopped with DRT-0206 left part of ``_078536_`` behind before the pass with the next seed.
-``flow/eco.tcl`` now routes again the nets of every cell that the diodes move, and repeats a stopped pass from the same nets with the wires destroyed again.
+Its legalization flipped ``coef_gain[10]_reg_clone1`` from MY to R0 in place, and its timing repair swapped the A1 and A2 inputs of ``_172489_`` (``_078536_`` moved from A1 to A2), both read from the databases before and after the stage.
+The stage picked the nets to route again by place and master only, so these five nets kept wires that no longer met their pins, and the router's pass stopped on ``_078536_`` with DRT-0206.
+``flow/eco.tcl`` (commit 8c85911) now compares orientation and the net on every pin as well, routes the nets of the cells that the antenna diodes move, and repeats a stopped pass from the same nets with another seed.
+A first version of the retry and the antenna step, without the orientation and pin check, was run on route 02 outside ``make`` and left the same five opens.
 The capacitance misses are on two read-data outputs of the north-east SRAM, whose Liberty view allows 64 fF, and the flow leaves memory outputs unbuffered.
 
 What failed or went unchecked
