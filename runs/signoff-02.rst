@@ -50,6 +50,11 @@ DRC passed (3 of 3 items, 1,234 s), as did gatesim, equivalence, crossings, IR d
 
 The record check failed because ``make signoff`` runs without ``--record``, so ``runs/signoff.csv`` still held the figures of sign-off 01 (setup -14.192 ns, 3.18 m of wire).
 
+The same database was then judged once more in the clean clone, at commit 9e05b67 with the pending rows of sign-off 02, by ``signoff run signoff/scr.toml --record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN scr (not signed off): 24 passed; open: routing, lvs, parasitics, slack, electrical;
+      not applicable: frozen, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 

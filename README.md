@@ -40,6 +40,7 @@ The design is **not signed off**.
 The RTL is frozen at commit 3ae13b2 (specification, section RTL freeze).
 The whole design, with the four SRAMs, both lanes, the 16-entry table, the correlator, the loop unit and the ring, has been placed, clocked, routed, repaired by the ECO stage and streamed to GDS at full size, and `make signoff` in a clean clone rebuilt every result from synthesis to GDS and ran the whole sign-off in both modes and the own checks (sign-off 02).
 Its verdict was SIGNOFF FAIL: routing, LVS and parasitics fail on 5 nets that the ECO stage left open, slack and electrical are open, and antenna, clocks and record failed only because their pending rows and recorded figures were those of sign-off 01.
+Judged again with `--record` and the pending rows brought up to date, the same database gave SIGNOFF OPEN (24 passed, open: routing, lvs, parasitics, slack, electrical).
 Every miss stands in `signoff/pending` with its figure and cause.
 
 The routed setup miss of sign-off 01 (-14.19 ns) was traced to placement.
