@@ -98,6 +98,8 @@ Its legalization flipped ``coef_gain[10]_reg_clone1`` from MY to R0 in place, an
 The stage picked the nets to route again by place and master only, so these five nets kept wires that no longer met their pins, and the router's pass stopped on ``_078536_`` with DRT-0206.
 ``flow/eco.tcl`` (commit 8c85911) now compares orientation and the net on every pin as well, routes the nets of the cells that the antenna diodes move, and repeats a stopped pass from the same nets with another seed.
 A first version of the retry and the antenna step, without the orientation and pin check, was run on route 02 outside ``make`` and left the same five opens.
+The stage of commit 8c85911, run the same way on route 02 at 8 threads, routed 771 nets again (435 before), needed no second seed and left no open: ``signoff run --only routing,lvs`` on its final database and GDS failed only on the pending rows of the five opens, which have therefore been removed.
+The other checks were not run on that database.
 The capacitance misses are on two read-data outputs of the north-east SRAM, whose Liberty view allows 64 fF, and the flow leaves memory outputs unbuffered.
 
 What failed or went unchecked

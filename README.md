@@ -59,7 +59,7 @@ Closed:
 Open:
 
 - setup misses by 0.314 ns at the slow corner on 60 endpoints, the worst the clock gating check of the correlator's gate, which already failed after the tree (tree 02); hold misses by 0.048 ns at the fast corner on 3 SRAM data inputs
-- 5 open nets from the ECO stage: it flipped a cloned coefficient register in place and swapped two inputs of one gate without routing their nets again; `flow/eco.tcl` now routes the nets of flipped and pin-swapped cells (commit 8c85911), which has not yet run through a whole sign-off
+- 5 open nets from the ECO stage in sign-off 02: it flipped a cloned coefficient register in place and swapped two inputs of one gate without routing their nets again; `flow/eco.tcl` now routes the nets of flipped and pin-swapped cells (commit 8c85911), and on route 02 sign-off's routing and LVS checks then found no open, but no whole sign-off has run on that stage yet
 - two read-data outputs of one SRAM load 72 to 89 fF against the SRAM's own limit of 64 fF
 - one Metal2 short marker pair of the router's own checker, between a reset buffer's net and a via-stack pad of the TopMetal1 grid, which sign-off's DRC and LVS did not report
 - five mutants survive, and no bench run tells them apart from the design: the first stage of the control-ready synchronizer without reset, the read enable of `u_hist_le` stuck at 1, bit 1 of the ring's control settle count stuck at 1, the input unit's slot states without reset, and the correlator's busy flag never cleared by its last sums; they were argued from the RTL to have no effect at the ports, which no test shows
