@@ -78,3 +78,9 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 1,872.96 x 1,190.70 um die (core 1,832.64 x 1,145.34 um, 1.6:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 2229000
+max = 2231300
