@@ -14,8 +14,9 @@ C1 of a pair is the cycle in which the input flops hold it, which is the cycle a
 Ports
 =====
 
-Every output is driven by a flop.
-Input and output delays are counted from the rising edge of the port's clock at the block pin, and every minimum delay is 0 ns.
+Every output comes straight from a flop, through one buffer in the layout.
+Input and output delays are counted from the rising edge of the port's clock as it arrives, on average, at the block's registers, which is the edge at the clock pin plus the block's mean insertion delay (Malachite-SCR integration notes, sections Clocks and Port budgets).
+Every minimum delay is 0 ns.
 
 .. list-table:: Data ports
    :header-rows: 1
@@ -270,6 +271,11 @@ While ``rst_ring_n`` is asserted ``ring_out``, ``sts_lock`` and ``sts_alarm`` ar
      - ``clk_ring``
      - none, holds through the reset and takes the default control word when ``rst_ring_n`` ends
      - at ``ring_update``
+   * - pending word
+     - 32
+     - ``clk``
+     - default control word by ``rst_n``
+     - when the core samples the shadow, by the control-apply rule
    * - control in force
      - 32
      - ``clk``
@@ -292,6 +298,28 @@ While ``rst_ring_n`` is asserted ``ring_out``, ``sts_lock`` and ``sts_alarm`` ar
      - with the status copy, from the same word
 
 The field layout and the defaults of the control and status words are given in the Malachite-SCR specification, section Ring registers.
+The table below gives when each field acts or is sampled.
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Acts or is sampled
+   * - ``power_floor``, ``kg``, ``kp``, ``ks``, ``freeze``
+     - from the ``ch_sof`` where the word takes force, each pair using the values in force in its write cycle
+   * - ``bypass``
+     - from the ``ch_sof`` pair where the word takes force, held per subchannel by the coefficient register
+   * - ``alarm_clear``
+     - once, at the ``ch_sof`` where the word takes force
+   * - ``table_index``
+     - from the first publish after the ``ch_sof`` where the word takes force
+   * - slope, phase and gain of the status
+     - entry ``table_index`` as it stands in the publish cycle, without gain compensation
+   * - frame error count, alarm, ``lock[14:0]``
+     - as they stand in the publish cycle
+   * - ``sts_lock``, ``sts_alarm``
+     - the AND of ``lock[14:0]`` and the alarm of the status copy, loaded with it
 
 
 Control-apply rule
@@ -375,20 +403,32 @@ Where requests meet
      - The shadow takes the old ``seg[31:0]`` and the flag toggles, the segment takes the status copy, and nothing shifts.
    * - ``ring_capture`` and a status copy load at one edge
      - The capture takes the copy from before the edge.
-   * - ``ring_update`` in consecutive ring cycles
-     - Each is taken and sampled by the core, and the last pending word before a ``ch_sof`` takes force.
+   * - ``ring_update`` in consecutive ring cycles, or during a control transfer
+     - Each is taken and sampled by the core, because the core samples the shadow within 4 ``clk`` cycles (28.6 ns) of a toggle, before the next ring edge can change it.
+       The last pending word before a ``ch_sof`` takes force.
+   * - two writes with different words before one ``ch_sof``
+     - The later word replaces the pending one and takes force alone. An ``alarm_clear`` of the earlier word is lost unless the later word sets it too.
+   * - ``ring_capture`` while a write is being shifted in
+     - The segment takes the status copy and the bits shifted so far are lost, so the write is shifted again in full before its ``ring_update``.
    * - ``ring_update`` in the cycle of the ring's extra toggle
      - The flag toggles once, and that toggle serves both.
-   * - ``ring_update`` after a reset, before the core's ready level has crossed
-     - The shadow takes the word at once. The flag does not toggle until ready is seen, and the extra toggle then carries the word.
+   * - ``ring_update`` during a core reset, or after either reset before the core's ready level has crossed
+     - The shadow takes the word at once. The flag does not toggle until ready is seen, and the extra toggle then carries the word, which takes force at the next ``ch_sof`` after the sample.
+   * - ``ring_update`` in the first ring cycle whose inputs act after ``rst_ring_n``
+     - The shadow takes the cleared segment (control word 0) in place of the default word, because nothing has been shifted in yet.
+   * - ``ring_capture`` after a ring reset, before the core's extra toggle has reached the copy
+     - The capture reads the default status word.
    * - a control sample and C1 of a ``ch_sof`` pair in one cycle
-     - The sample waits for the next ``ch_sof``. Which cycle a sample falls in depends on the clock phase, so a write that must take force at a given frame start has to be done well before it.
+     - A word already pending takes force at this ``ch_sof``, and the new sample becomes pending and waits for the next one.
+       Which cycle a sample falls in depends on the clock phase, so a write that must take force at a given frame start has to be done well before it.
    * - ``alarm_clear`` and a slot turning bad at one edge
      - The alarm stays set.
    * - ``alarm_clear`` and the publish at one ``ch_sof``
      - The publish shows the alarm before the clear, and the next publish shows it cleared.
    * - a table write in cycle W and the prefetch for a j = 0 pair whose C1 is T
      - The register uses the new entry exactly when W <= T - 3. Otherwise the subchannel uses the old entry in this frame and the new one from the next.
+   * - two valid ``ch_sof`` fewer than 64 ``clk`` cycles apart
+     - The second publish waits until 64 cycles after the previous toggle and takes the values of that cycle. Further frame starts during the wait give no publish of their own.
    * - a table write in cycle W and a publish made in cycle X
      - The status shows the new entry and lock flag exactly when W < X.
    * - a table write and the loop's read of entries q and q+1
@@ -399,6 +439,8 @@ Where requests meet
      - The later start is dropped and its pair waits one block.
    * - an error event between a pair's start and its write cycle, write cycle included
      - The write is cancelled and the lock flag is unchanged.
+   * - an error event in the start pair itself
+     - It acts through the slot test, which is made on the slot states after that pair. It makes the start invalid when it turns bad a slot whose words the pair reads, and leaves it valid when the pair reads the current slot's older words through ``prev_good``.
    * - ``bypass`` changed in the middle of a frame
      - The new value takes force at the next ``ch_sof`` pair, which is the first pair it applies to. Bypass is held per subchannel, so no subchannel is split. The histories take the input data in either case, so the loops keep running under bypass.
    * - ``freeze`` changed in the middle of a frame
@@ -411,3 +453,5 @@ Where requests meet
      - The frame that ends is charged with a frame length error, its slot becomes bad and the new frame starts at position 0.
    * - a valid gap at a subchannel boundary
      - The coefficient register keeps the previous subchannel's values until the j = 0 pair arrives, and the T - 3 rule counts cycles, gap included.
+   * - ``scan_en`` or ``scan_mode`` at 1 during functional operation
+     - The block is then in test. With ``scan_en`` = 1 every flop loads its scan input and the clock gates are open, and with ``scan_mode`` = 1 the SRAMs are idle and the resets bypass their synchronizers.

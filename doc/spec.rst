@@ -833,9 +833,143 @@ At 64 um2 per scan flop and about 10 um2 per other cell, the plan put the cells 
 
 Synthesis gives far more.
 The first synthesis (commit e053097, ``ROT_ITERATIONS`` = 12, the lowest accepted value and so the one nearest the plan) had 49,016 cells without the mapper's buffers and 4,103 flops.
-At the frozen RTL (commit 3ae13b2) the netlist has 48,765 cells without the mapper's buffers (100,290 with them) and 4,568 flops, from the run of placement 04.
+At the frozen RTL (commit 3ae13b2) the netlist has 48,765 cells without the mapper's buffers (100,290 with them) and 4,568 flops, from the run of placement 04, and the size check of sign-off 02 counts 48,760 logic cells with buffers, ties and SRAMs aside.
 The planned size is therefore corrected to about 49,000 cells and 4,600 flops, with the four SRAMs.
-The difference from the plan was not broken down by unit.
+
+The flat netlist does not say which unit a gate belongs to, so the split by unit comes from a synthesis of the frozen RTL with the hierarchy kept (``scripts/unit_size.tcl``).
+It maps each unit to the kit's cells as the flow does, but without optimizing across unit boundaries, so its total is 17.7% above the flat count.
+Flattening removes 157 flops, 83 of them in lane 1, mostly its tag pipeline, which drives no port, and its pass and bin flags, which repeat those of lane 0.
+
+.. list-table:: Size by unit (hierarchical synthesis of commit 3ae13b2, cells without buffers and ties)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - Unit
+     - Plan flops
+     - Flops
+     - Plan cells
+     - Cells
+     - Area (um2, plain flops)
+   * - input and capture
+     - 140
+     - 207
+     - 900
+     - 995
+     - 17,091
+   * - SRAM wrappers (read-data flops)
+     -
+     - 128
+     -
+     - 144
+     - 6,416
+   * - correlator
+     - 650
+     - 818
+     - 6,500
+     - 11,099
+     - 131,870
+   * - loop unit
+     - 350
+     - 758
+     - 3,500
+     - 12,852
+     - 144,207
+   * - table
+     - 900
+     - 1,180
+     - 2,500
+     - 6,867
+     - 109,989
+   * - two lanes
+     - 1,300
+     - 1,282
+     - 14,000
+     - 24,569
+     - 279,653
+   * - ring and crossings
+     - 250
+     - 352
+     - 1,000
+     - 869
+     - 21,760
+   * - total
+     - 3,600
+     - 4,725
+     - 28,000 to 31,000
+     - 57,395
+     - 710,986
+
+The input, capture and ring units are near the plan, and the excess lies in four units.
+
+- The two lanes have the planned flops but 1.75 times the planned cells.
+  Each holds two 16 x 16 gain multipliers, the slope product, 24 carry-propagate adds in the rotator with its direction path, and the rounding, all mapped for delay at the core period.
+- The correlator's two product-sum units take 3,214 cells each, and its accumulators of 8 cross sums (36 bits) and 2 powers (37 bits) with the Booth operand registers take the other 4,671.
+- The loop unit has twice the planned flops and 3.7 times the planned cells.
+  Beside the log2 (1,269 cells), it holds the 36-bit normalization shifters and the iteration shifters of the vectoring CORDIC, two 34-bit products for the phase and slope steps, the gain product, the copies of entries q and q+1, and the 23-bit updates with their clamps.
+- The table has 1,035 entry flops and 145 flops of prefetch and coefficient register, and its cells are three 16-to-1 read ports (117 bits for the loop, 48 for the status and 48 for the prefetch) and the gain compensation product.
+
+Synthesis maps every adder as a Kogge-Stone prefix tree and every multiplier with Booth recoding, which spends cells to meet the period.
+The combinational cells of the final database average 9.5 um2, close to the plan's 10 um2, so the area follows the count.
+
+The flow then adds cells for ties, repair, hold and the clock trees, and replaces every flop with a scan flop.
+The split below is taken from the final database of sign-off 02 by instance name and master (``scripts/placed_area.tcl``).
+
+.. list-table:: Placed area (final database of sign-off 02)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Cells
+     - Area (um2)
+     - Core share
+   * - logic (combinational cells from synthesis)
+     - 44,170
+     - 418,288
+     - 19.9%
+   * - scan flops, with 17 register clones
+     - 4,585
+     - 291,166
+     - 13.9%
+   * - clock gates
+     - 22
+     - 679
+     - 0.0%
+   * - tie cells, one per tied pin
+     - 1,128
+     - 8,187
+     - 0.4%
+   * - repair buffers (design and setup repair)
+     - 7,535
+     - 59,282
+     - 2.8%
+   * - hold cells
+     - 350
+     - 5,723
+     - 0.3%
+   * - clock tree buffers and dummy loads
+     - 1,813
+     - 38,431
+     - 1.8%
+   * - antenna diodes
+     - 89
+     - 484
+     - 0.0%
+   * - tap cells
+     - 0
+     - 0
+     - 0.0%
+   * - standard cells
+     - 59,692
+     - 822,239
+     - 39.2%
+   * - SRAMs
+     - 4
+     - 385,067
+     - 18.3%
+
+The flow places no tap cells.
+The synthesized logic keeps its area through the flow (418,070 um2 of combinational cells after synthesis), and the scan flops add 66,305 um2 over the plain ones.
+The cells that the flow adds take 112,107 um2, 14% of the standard-cell area, and the utilization of the core is 57.5% with the SRAMs.
 
 .. list-table:: Outline at RTL freeze (commit 3ae13b2, run of placement 04)
    :header-rows: 1
@@ -900,6 +1034,7 @@ The band runs west to east with the data.
 The input flops sit at the west pins, the two lanes lie side by side toward the east, and the output flops sit at the east pins.
 The table, the loop unit and the correlator are placed in the middle of the band between the address pins of the SRAMs.
 The read-data flops of each SRAM are placed at its ``B_DOUT`` pins, and the ring logic sits by the north pins.
+The placement of sign-off 02 by unit (``runs/place-units.png``, drawn by ``scripts/unit_picture.py`` with each cell in the color of the registers it feeds) has the input flops at the west pins and the ring at the north pins as planned, but the lanes spread over the whole width of the band, lane 1 through its middle and lane 0 along its south and east sides, with the correlator between the south SRAMs, the table across the north half and the loop unit in the north-east and around the center.
 
 .. list-table:: Pin edges
    :header-rows: 1
