@@ -1,10 +1,10 @@
 source flow/open.tcl
 read_db $build/6_final.odb
 
-# physical-only cells, which drive nothing
+# fill and decap cells, which have no signal pin, while the antenna diodes stay since their pins load the nets
 set physical_only {}
 foreach cell [get_lib_cells */*] {
-  if {![llength [get_lib_pins -quiet -of_objects $cell -filter "direction != input"]]} {
+  if {![llength [get_lib_pins -quiet -of_objects $cell]]} {
     lappend physical_only [get_name $cell]
   }
 }
