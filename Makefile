@@ -45,16 +45,16 @@ $(eval $(call stage,3_1_global,global_place,2_4_grid.odb,$(TIMING)))
 $(eval $(call stage,3_2_clone,clone,3_1_global.odb))
 $(eval $(call stage,3_3_chains,scan_chains,3_2_clone.odb,$(TIMING)))
 $(eval $(call stage,3_place,detail_place,3_3_chains.odb,$(TIMING)))
-$(eval $(call stage,4_cts,cts,3_place.odb,$(TIMING)))
+$(eval $(call stage,4_cts,cts,3_place.odb,$(TIMING) flow/gates.tcl))
 $(eval $(call stage,5_route,route,4_cts.odb,$(TIMING)))
-$(eval $(call stage,5_1_eco,eco,5_route.odb,$(TIMING) flow/extract.tcl))
-$(eval $(call stage,6_final,final,5_1_eco.odb))
+$(eval $(call stage,5_1_eco,eco,5_route.odb,$(TIMING) flow/extract.tcl flow/gates.tcl))
+$(eval $(call stage,6_final,final,5_1_eco.odb,flow/extract.tcl))
 
 # layout from the routed DEF with the kit's cell and memory GDS
 $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.stamp
 	DEF=$(BUILD)/6_final.def GDS=$@ klayout -zz -r flow/gds.py > $(BUILD)/logs/6_final.gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_final.gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/6_final.gds.log
-$(BUILD)/6_final.gds.stamp: $(BUILD)/6_final.odb flow/gds.py FORCE
+$(BUILD)/6_final.gds.stamp: $(BUILD)/6_final.odb flow/gds.py FORCE | $(BUILD)/logs
 	@scripts/stamp $@ $(BUILD)/6_final.odb flow/gds.py
 
 # timing, electrical and setup reports of a placed stage, with a picture
@@ -92,7 +92,7 @@ ci:
 	scripts/ci
 
 # the whole sign-off and the own checks, from the sources to GDS; the own checks run whatever the verdict
-signoff: final views
+signoff: final views check-views-refuses
 	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) own-checks && exit $$status
 
 clean:
@@ -103,3 +103,17 @@ include scripts/checks.mk
 
 # hand-off views
 include flow/views.mk
+
+# size by unit, placed area by group, placement picture by unit, pin table of the integration notes
+.PHONY: unit-size placed-area unit-picture pin-table
+unit-size: | $(BUILD)/logs
+	$(YOSYS) -l $(BUILD)/logs/unit_size.log -c scripts/unit_size.tcl
+	@cat $(BUILD)/reports/unit_size.txt
+placed-area: | $(BUILD)/logs
+	STAGE=$(STAGE) $(OPENROAD) scripts/placed_area.tcl > $(BUILD)/logs/$(STAGE).placed_area.log 2>&1 || { tail -30 $(BUILD)/logs/$(STAGE).placed_area.log; exit 1; }
+	@cat $(BUILD)/reports/$(STAGE).placed_area.txt
+unit-picture:
+	DEF=$(BUILD)/3_place.def PNG=runs/place-units.png QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/unit_picture.py
+pin-table:
+	@test -n "$(RUN)" || { echo "RUN must name the run that made the LEF view"; exit 1; }
+	scripts/pin_table.py $(VIEWS)/$(DESIGN).lef "$(RUN)"

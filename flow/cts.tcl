@@ -10,6 +10,11 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -distance_between_buffers $tree_buffer_distance -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# gated branches against the ungated sinks
+source flow/gates.tcl
+balance_gates clk 1
+balance_gates clk_ring 1
 report_clock_skew -digits 3 > $reports/4_cts.skew.txt
 
 # port budgets now count from the tree's mean arrival

@@ -95,11 +95,11 @@ proc moved_nets {before} {
 # drops the router's patches, which the next detailed routing pass would then find as violations
 proc extract {round} {
   set database $::build/5_1_eco.$round.odb
-  set spef $::build/5_1_eco.$round.spef
+  set spef $::build/5_1_eco.$round
   write_db $database
   exec env DB=$database SPEF=$spef openroad -exit -no_init flow/extract.tcl > $::build/logs/5_1_eco.$round.extract.log 2>@1
   foreach corner $::corner_names {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner ${spef}_$corner.spef
   }
 }
 
@@ -183,9 +183,14 @@ foreach net [$block getNets] {
   }
 }
 
-# cells as they stand, to find what the repair changes
+# cells as they stand, to find what each round changes
 remove_fillers
 set before [placement]
+
+# gated branches against the ungated sinks, on the extracted clock wires
+source flow/gates.tcl
+set gate_buffers [expr {[balance_gates clk 0] + [balance_gates clk_ring 0]}]
+puts "eco: $gate_buffers buffers on the clock pins of the gates"
 
 # drivers of the failing detoured nets
 set resized 0
@@ -228,28 +233,45 @@ foreach net $detoured {
   }
 }
 puts "eco: [llength $detoured] detoured nets, $resized drivers resized and $buffered buffered on failing ones"
-report_slack "detours driven"
 
-# slew, load, setup, then hold at both corners, on the extracted wires; the nets that the repair
-# changes are timed on wire load models until the final extraction
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-close_cuts 1
-detailed_placement
-report_slack "repaired"
+# rounds of repair on the extracted wires: the resizer cannot estimate the nets it changes once the
+# parasitics come from a file, so each round routes its changes, extracts again and repeats while a
+# corner still misses
+proc missed {} {
+  foreach corner $::corner_names {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    set before [placement]
+  }
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  close_cuts 1
+  detailed_placement
+  report_slack "round $round repaired"
 
-# every net of a new or changed cell is routed again
-set touched [moved_nets $before]
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-route_again $touched repair
+  # every net of a new or changed cell is routed again
+  set touched [moved_nets $before]
+  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+  route_again $touched round$round
 
-# antennas of the new wires, by diodes and another pass of the router; placing the diodes moves
-# neighbouring cells, whose nets are routed again too
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-  set before [placement]
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
-  route_again [moved_nets $before] antenna$round
+  # antennas of the new wires, by diodes and another pass of the router; placing the diodes moves
+  # neighbouring cells, whose nets are routed again too
+  for {set pass 1} {$pass <= 2 && [check_antennas]} {incr pass} {
+    set before [placement]
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+    route_again [moved_nets $before] round$round.antenna$pass
+  }
+
+  extract round$round
+  report_slack "round $round routed"
+  if {![missed]} break
 }
 check_antennas -report_file $reports/5_1_eco.antenna.txt
 close_cuts 0

@@ -6,6 +6,5 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/6_final.spef
+# parasitics of each corner, as sign-off extracts them
+exec env DB=$build/6_final.odb SPEF=$build/6_final openroad -exit -no_init flow/extract.tcl > $build/logs/6_final.extract.log 2>@1

@@ -64,12 +64,17 @@ set pins_centred {clk rst_n}
 set rail_width 0.44
 set strap_metal5_width 1.2
 set strap_metal5_pitch 52.92
-set strap_top_width 5.0
+# the via stacks from the rails to TopMetal1 block Metal2 to Metal5 under each strap, so the straps are
+# no wider than the platform's own grid gives them
+set strap_top_width 2.2
 set strap_top_pitch 75.6
 set sram_strap_width 4.0
 set sram_strap_pitch 20.0
 
 # placement
+set memory_output_buffer sg13g2_buf_4
+# scan enable tree from the flops up
+set scan_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set place_density 0.60
 set timing_driven_placement 1
 
@@ -86,14 +91,20 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 100
 set hold_margin 0.05
+# delay of one root buffer on a short net at the slow corner, for balancing the gated branches
+set gate_buffer_step 0.12
 
 # repair on the extracted routed design, with margin for sign-off's own extraction
 set eco_setup_margin 0.03
+set eco_rounds 3
 
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.65 Metal3 0.65 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules $platform_dir/rcx_patterns.rules
+# extraction with the kit's rules for this stack; sign-off times the slow corner at 12% more capacitance
+# than they give and the fast corner at 12% less
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -35,8 +35,8 @@ if {[file extension $case] eq ".sdc"} {
 
 # arrivals without the variation derates, on extracted wires once routed
 unset_timing_derate
-if {[file exists $work/extracted.spef]} {
-  read_spef $work/extracted.spef
+if {[file exists $work/extracted_$corner.spef]} {
+  read_spef $work/extracted_$corner.spef
   set parasitics extracted
 } else {
   source $platform_dir/setRC.tcl

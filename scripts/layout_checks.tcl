@@ -95,12 +95,10 @@ dict for {name master} $masters {
 }
 close $boxes
 
-# wires extracted once for every corner and mode, the kit's rules having a single corner
+# wires extracted once, as the flow extracts them, with the capacitance scaled for each corner
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $work/extracted.spef
+    exec env DB=$::env(BUILD_DIR)/$::env(STAGE).odb SPEF=$work/extracted openroad -exit -no_init flow/extract.tcl > $work/extract.log 2>@1
     break
   }
 }
