@@ -93,7 +93,7 @@ ci:
 
 # the whole sign-off and the own checks, from the sources to GDS; the own checks run whatever the verdict
 signoff: final views check-views-refuses
-	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) own-checks && exit $$status
+	signoff run signoff/$(DESIGN).toml --record; status=$$?; $(MAKE) own-checks && exit $$status
 
 clean:
 	rm -rf $(BUILD)
