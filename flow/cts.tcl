@@ -24,7 +24,7 @@ estimate_parasitics -placement
 
 # setup at the slow corner, then hold at both
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

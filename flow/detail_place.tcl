@@ -100,7 +100,7 @@ estimate_parasitics -placement
 
 # slew, load and fanout, then setup
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
 
 detailed_placement
 optimize_mirroring

@@ -91,11 +91,14 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 100
 set hold_margin 0.05
+# setup repair before routing keeps the 0.2 ns that route 03 lost between the tree and the extracted wires
+set place_setup_margin 0.2
 # delay of one root buffer on a short net at the slow corner, for balancing the gated branches
 set gate_buffer_step 0.12
 
-# repair on the extracted routed design, with margin for sign-off's own extraction
-set eco_setup_margin 0.03
+# repair on the extracted routed design, with margin for the 0.07 to 0.17 ns that each ECO round lost
+# between its repair and its routed wires in route 03
+set eco_setup_margin 0.1
 set eco_rounds 3
 
 # routing
