@@ -44,10 +44,10 @@ $(eval $(call stage,2_4_grid,pdn,2_3_pins.odb))
 $(eval $(call stage,3_1_global,global_place,2_4_grid.odb,$(TIMING)))
 $(eval $(call stage,3_2_clone,clone,3_1_global.odb))
 $(eval $(call stage,3_3_chains,scan_chains,3_2_clone.odb,$(TIMING)))
-$(eval $(call stage,3_place,detail_place,3_3_chains.odb,$(TIMING)))
-$(eval $(call stage,4_cts,cts,3_place.odb,$(TIMING) flow/gates.tcl))
+$(eval $(call stage,3_place,detail_place,3_3_chains.odb,$(TIMING) flow/repair.tcl))
+$(eval $(call stage,4_cts,cts,3_place.odb,$(TIMING) flow/gates.tcl flow/repair.tcl))
 $(eval $(call stage,5_route,route,4_cts.odb,$(TIMING)))
-$(eval $(call stage,5_1_eco,eco,5_route.odb,$(TIMING) flow/extract.tcl flow/gates.tcl))
+$(eval $(call stage,5_1_eco,eco,5_route.odb,$(TIMING) flow/extract.tcl flow/gates.tcl flow/repair.tcl))
 $(eval $(call stage,6_final,final,5_1_eco.odb,flow/extract.tcl))
 
 # layout from the routed DEF with the kit's cell and memory GDS

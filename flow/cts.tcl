@@ -24,7 +24,8 @@ estimate_parasitics -placement
 
 # setup at the slow corner, then hold at both
 repair_design
-repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
+source flow/repair.tcl
+repair_setup $place_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

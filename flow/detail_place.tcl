@@ -100,7 +100,8 @@ estimate_parasitics -placement
 
 # slew, load and fanout, then setup
 repair_design
-repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
+source flow/repair.tcl
+repair_setup $place_setup_margin
 
 detailed_placement
 optimize_mirroring

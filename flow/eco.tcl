@@ -189,6 +189,7 @@ set before [placement]
 
 # gated branches against the ungated sinks, on the extracted clock wires
 source flow/gates.tcl
+source flow/repair.tcl
 set gate_buffers [expr {[balance_gates clk 0] + [balance_gates clk_ring 0]}]
 puts "eco: $gate_buffers buffers on the clock pins of the gates"
 
@@ -250,7 +251,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set before [placement]
   }
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  repair_setup $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   close_cuts 1
   detailed_placement

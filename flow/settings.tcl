@@ -91,8 +91,9 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 100
 set hold_margin 0.05
-# setup repair before routing keeps the 0.2 ns that route 03 lost between the tree and the extracted wires
-set place_setup_margin 0.2
+# setup repair before routing keeps part of the 0.19 ns that route 03 lost between the tree and the
+# extracted wires
+set place_setup_margin 0.1
 # delay of one root buffer on a short net at the slow corner, for balancing the gated branches
 set gate_buffer_step 0.12
 
