@@ -92,7 +92,7 @@ ci:
 	scripts/ci
 
 # the whole sign-off and the own checks, from the sources to GDS; the own checks run whatever the verdict
-signoff: final views check-views-refuses
+signoff: final views check-views-refuses latency-check
 	signoff run signoff/$(DESIGN).toml --record; status=$$?; $(MAKE) own-checks && exit $$status
 
 clean:
@@ -103,6 +103,9 @@ include scripts/checks.mk
 
 # hand-off views
 include flow/views.mk
+
+# timing simulation of the final netlist
+include scripts/latency.mk
 
 # size by unit, placed area by group, placement picture by unit, pin table of the integration notes
 .PHONY: unit-size placed-area unit-picture pin-table
