@@ -101,6 +101,10 @@ proc extract {round} {
   foreach corner $::corner_names {
     read_spef -corner $corner ${spef}_$corner.spef
   }
+  # once a round has routed, the resizer takes its buffer trees from the global routes, and those of the
+  # nets routed again are partial (RSZ-0074 in the third round of route 03), so it is sent back to the
+  # Steiner trees of placement, as in the first round
+  est::set_parasitics_src placement
 }
 
 # the kit's Magic extraction merges two cuts at exactly the minimum spacing (its Via1 and Via2 input
@@ -250,9 +254,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     set before [placement]
   }
-  repair_design
-  repair_setup $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  # a repair that stops on a tree it cannot build leaves what it has done, which this round then routes
+  foreach step [list repair_design [list repair_setup $eco_setup_margin] [list repair_timing -hold -hold_margin $hold_margin]] {
+    if {[catch $step message]} {
+      puts "eco: round $round, [lindex $step 0] stopped: $message"
+    }
+  }
   close_cuts 1
   detailed_placement
   report_slack "round $round repaired"
