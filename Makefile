@@ -107,6 +107,9 @@ include flow/views.mk
 # timing simulation of the final netlist
 include scripts/latency.mk
 
+# equivalence proofs of the mutants that change no port
+include formal/formal.mk
+
 # size by unit, placed area by group, placement picture by unit, pin table of the integration notes
 .PHONY: unit-size placed-area unit-picture pin-table
 unit-size: | $(BUILD)/logs

@@ -772,6 +772,10 @@ Each synchronizer is counted at three edges of its clock (two stages and one edg
      - release in the ring domain 3, settle 3 and ready 1 (``clk_ring`` edges), ready synchronizer 3, toggle 1 and up to 64 of spacing (``clk`` edges), then flag synchronizer 3, copy 1 and ``sts_*`` 1 (``clk_ring`` edges)
      - 22 ``clk_ring`` cycles (1,100 ns) to ``sts_*``
 
+The sequence also has a lower bound.
+The sender's ready synchronizer is held in reset until the release in its own domain, which takes two edges, and needs two more, so the extra toggle is made no earlier than the fifth edge of the sender's clock after the later reset ends.
+For the control path the core samples the shadow at the third ``clk`` edge after that toggle.
+
 The pending control then takes force at the next ``ch_sof``.
 
 

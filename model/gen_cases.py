@@ -9,8 +9,9 @@ from dataclasses import dataclass, field
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scr_model import (CLOCK_FIRST_EDGE, CLOCK_PERIOD, CONTROL_WINDOW, EXTRA_CONTROL_WINDOW, EXTRA_STATUS_WINDOW,
-                       LATENCY, RING_PERIOD, STATUS_READY_WINDOW, STATUS_WINDOW, Block, Control, core_time)
+from scr_model import (CLOCK_FIRST_EDGE, CLOCK_PERIOD, CONTROL_WINDOW, ENTRY_DEFAULT, EXTRA_CONTROL_WINDOW,
+                       EXTRA_STATUS_WINDOW, LATENCY, RING_PERIOD, STATUS_READY_WINDOW, STATUS_WINDOW, Block, Control,
+                       core_time, first_core_edge_after)
 from scr_stimulus import (Impairment, Spectrum, common_slope_impairments, frame_pairs, random_impairments)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
@@ -36,6 +37,12 @@ LEAD_PAIRS = 220
 # the first control write keeps clear of the bits a ring still in reset would drop
 FIRST_WRITE = 60
 PHASES_NS = (0.0, 6.2, 13.3, 19.9, 27.5, 33.3, 41.0, 48.8)
+
+# reset sweeps, in lines after the frame start of a publish and after the start of a control write.
+# The publish toggles at the edge that ends C1 (offset 2) and the copy is loaded within four ring cycles.
+# The update edge falls in lines 511 to 518, and the core samples three core cycles later.
+STATUS_OFFSETS = range(1, 33)
+CONTROL_OFFSETS = range(500, 528)
 
 
 # timing rules, shared by the traffic emitter (predicted windows) and the check of a model run
@@ -93,14 +100,40 @@ def inside(time, intervals):
     return any(low <= time <= high for low, high in intervals)
 
 
-def check_run(record):
+def probe_problems(record, probes):
+    # a probe is a frame start placed after a ring reset and before the earliest extra toggle the design
+    # can make: the release takes two ring edges, the ready synchronizer is held in reset until then and
+    # takes two more, the toggle one more, and the core samples on its third edge after the toggle
     problems = []
+    for line in probes:
+        releases = [time for time, domain, level, reset_line in record.reset_edges
+                    if level and time < core_time(line)]
+        if not releases:
+            problems.append(f'probe frame start of line {line} follows no reset')
+            continue
+        release = max(releases)
+        earliest = first_core_edge_after(release + 4 * RING_PERIOD) + 2
+        if line + 1 >= earliest:
+            problems.append(f'probe frame start of line {line} can meet the extra toggle of cycle {earliest}')
+
+        # its publish waits for the status handshake, so the snapshot must hold until that has ended
+        last = (release + STATUS_READY_WINDOW[1] + PUBLISH_GAP + MARGIN - CLOCK_FIRST_EDGE) // CLOCK_PERIOD + 1
+        values = {record.snapshots[cycle] for cycle in range(line + 1, last + 1) if cycle in record.snapshots}
+        if len(values) != 1:
+            problems.append(f'status snapshot moves while the publish of probe line {line} waits')
+    return problems
+
+
+def check_run(record, probes=()):
+    problems = probe_problems(record, probes)
     crossings = [Window(c.path, c.kind, c.low, c.high, c.release) for c in record.crossings]
     resets = [time for time, domain, level, line in record.reset_edges]
+    probe_applies = {core_time(line + 2) for line in probes}
+    probe_requests = {line + 1 for line in probes}
 
     control = control_protection([c for c in crossings if c.path == 'control'], resets)
     for time in record.applies:
-        if inside(time, control):
+        if inside(time, control) and time not in probe_applies:
             problems.append(f'frame start applied at {time} ps lies in a control crossing window')
 
     status = [c for c in crossings if c.path == 'status']
@@ -128,6 +161,8 @@ def check_run(record):
                        default=-math.inf)
         for request, cycle, value in record.publishes:
             request_time = core_time(request)
+            if request in probe_requests:
+                continue
             if ready.low - MARGIN <= request_time <= ready.high + PUBLISH_GAP + MARGIN:
                 problems.append(f'frame start of cycle {request} requests a publish while the status handshake ends')
             elif core_time(cycle + 1) > asserted and request_time < ready.low - MARGIN:
@@ -172,6 +207,7 @@ class Plan:
     gap_rate: float = 0.0
     gap_junk: bool = False
     pinned: bool = False
+    probes: set = field(default_factory=set)
     tail: int = 40
 
     def op(self, line, kind, word=0):
@@ -563,7 +599,19 @@ def small_steps(seed):
     first_sof = LEAD_LINES + LEAD_PAIRS
     plan.op(FIRST_WRITE, 1, word(kp=6, ks=6, kg=6, table_index=1))
     ops = [(2, 0)] * 10 + [(1, word(kp=6, ks=6, kg=6, table_index=15))] + [(2, 0)] * 10
-    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 48 - 600, ops)
+    placed = schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 48 - 600, ops)
+
+    # then new gain, phase and slope steps under the shifts that no other case uses, each word in force for
+    # a block, so that every pair updates once under each
+    rng = random.Random(seed)
+    steps = Spectrum(random_impairments(rng), seed + 30, noise=0.002)
+    for frame in range(48, 84):
+        plan.shapes[frame] = other_spectrum(steps)
+    plan.frames = 84
+    ops = []
+    for kp, ks, kg, index in ((3, 4, 5, 3), (4, 5, 7, 8), (5, 7, 3, 12), (7, 3, 4, 15)):
+        ops += [(1, word(kp=kp, ks=ks, kg=kg, table_index=index))] + [(2, 0)] * 3
+    schedule_ops(plan, first_sof, placed[-1] + OP_SPACING, first_sof + 256 * 84 - 600, ops)
     return plan
 
 
@@ -663,25 +711,27 @@ def reset_scenarios(plan, timeline, domain, words):
     timeline.frames(2)
 
 
-def status_sweep(plan, timeline, domain, steps):
-    # minimum-length resets from the publish edge onwards, one per frame, two cycles apart
+def status_sweep(plan, timeline, domain, offsets):
+    # minimum-length resets, one per frame, asserted in each cycle from C1 of the publishing pair until the
+    # ring side has copied the word at any phase
     release = 0
-    for step in range(steps):
+    for offset in offsets:
         sof = timeline.next_sof(max(timeline.sof + 256, release + SETTLE_LINES))
-        release = plan.reset(domain, sof + 2 + 2 * step)
+        release = plan.reset(domain, sof + offset)
     timeline.next_sof(release + SETTLE_LINES)
 
 
-def control_sweep(plan, timeline, domain, steps, make_word):
-    # minimum-length resets across a control update edge, two cycles apart, each released into
-    # the next control write
+def control_sweep(plan, timeline, domain, offsets, make_word):
+    # minimum-length resets asserted in each cycle from a ring cycle before the update edge of a control
+    # write until the core has sampled the shadow at any phase, each released into the next write once
+    # the ring is free
     line = max(timeline.ring_free, timeline.sof + 30)
-    for step in range(steps):
+    for step, offset in enumerate(offsets):
         timeline.op(line, 1, make_word(step))
-        release = plan.reset(domain, line + 505 + 2 * step)
+        release = plan.reset(domain, line + offset)
         timeline.next_sof(release + SETTLE_LINES)
         timeline.next_sof(release + 476)
-        line = release
+        line = max(release, timeline.ring_free)
     timeline.op(line, 2)
     timeline.next_sof(line + 600)
     timeline.frames(2)
@@ -703,6 +753,23 @@ def release_sweep(plan, timeline, domain, offsets, make_word):
     timeline.frames(2)
 
 
+def extra_toggle_probe(plan, timeline, delay):
+    # The core runs bypassed, with a power floor that clears every lock flag and stops the writes, so the
+    # status holds still. A ring reset then returns the shadow to the default word. The frame start 29
+    # lines after the release comes before the extra toggle can carry that word, so the frame is still
+    # bypassed and the default takes force one frame later. The delay in lines moves the release against
+    # the ring clock.
+    line = max(timeline.ring_free, timeline.sof + 60)
+    timeline.op(line, 1, word(floor=0xFFFF, kp=1, ks=1, kg=1, bypass=True, table_index=6))
+    timeline.frames(10)
+    probe = timeline.next_sof(max(timeline.sof + 256 + delay, timeline.ring_free + 60))
+    plan.reset('ring', probe - 29 - RESET_LINES)
+    plan.probes.add(probe)
+    timeline.next_sof(probe + 256)
+    timeline.op(probe + 256 + 60, 2)
+    timeline.frames(2)
+
+
 def core_reset(seed):
     rng = random.Random(seed)
     plan = Plan('core_reset', seed, Spectrum(random_impairments(rng), seed, noise=0.002), frames=0)
@@ -711,9 +778,9 @@ def core_reset(seed):
     reset_scenarios(plan, timeline, 'core', (word(kp=1, ks=1, kg=1, table_index=3),
                                               word(kp=1, ks=1, kg=1, table_index=2),
                                               word(kp=1, ks=1, kg=1, table_index=5, bypass=True)))
-    status_sweep(plan, timeline, 'core', 16)
-    control_sweep(plan, timeline, 'core', 9,
-                  lambda step: word(kp=1, ks=1, kg=1, table_index=step, bypass=bool(step % 2)))
+    status_sweep(plan, timeline, 'core', STATUS_OFFSETS)
+    control_sweep(plan, timeline, 'core', CONTROL_OFFSETS,
+                  lambda step: word(kp=1, ks=1, kg=1, table_index=step % 16, bypass=bool(step % 2)))
     release_sweep(plan, timeline, 'core', range(2, 6),
                   lambda turn: word(kp=1, ks=1, kg=1, table_index=4 + turn, bypass=True))
     return plan
@@ -740,9 +807,11 @@ def ring_reset(seed):
     timeline.next_sof(release + SETTLE_LINES + 256)
     timeline.frames(2)
 
-    status_sweep(plan, timeline, 'ring', 16)
-    control_sweep(plan, timeline, 'ring', 9,
-                  lambda step: word(floor=16, kp=1, ks=1, kg=1, table_index=step, bypass=bool(step % 2)))
+    extra_toggle_probe(plan, timeline, 0)
+    extra_toggle_probe(plan, timeline, 1)
+    status_sweep(plan, timeline, 'ring', STATUS_OFFSETS)
+    control_sweep(plan, timeline, 'ring', CONTROL_OFFSETS,
+                  lambda step: word(floor=16, kp=1, ks=1, kg=1, table_index=step % 16, bypass=bool(step % 2)))
     return plan
 
 
@@ -769,9 +838,9 @@ def both_resets(seed):
     timeline.next_sof(release + SETTLE_LINES)
     timeline.frames(2)
 
-    status_sweep(plan, timeline, 'both', 16)
-    control_sweep(plan, timeline, 'both', 9,
-                  lambda step: word(floor=16, kp=1, ks=1, kg=1, table_index=step, bypass=bool(step % 2)))
+    status_sweep(plan, timeline, 'both', STATUS_OFFSETS)
+    control_sweep(plan, timeline, 'both', CONTROL_OFFSETS,
+                  lambda step: word(floor=16, kp=1, ks=1, kg=1, table_index=step % 16, bypass=bool(step % 2)))
     return plan
 
 
@@ -792,7 +861,7 @@ def expected_lines(plan):
     return emitter, lines, outputs, block
 
 
-def phase_problems(lines, reference):
+def phase_problems(lines, reference, probes=()):
     problems = []
     for phase in PHASES_NS:
         block = Block(ring_phase_ns=phase, lanes=False)
@@ -806,8 +875,33 @@ def phase_problems(lines, reference):
             problems.append(f'ring phase {phase} ns: control applied at other frame starts')
         if block.record.reads != reference.reads:
             problems.append(f'ring phase {phase} ns: status reads differ')
-        problems += [f'ring phase {phase} ns: {problem}' for problem in check_run(block.record)]
+        problems += [f'ring phase {phase} ns: {problem}' for problem in check_run(block.record, probes)]
     return problems
+
+
+def shift_steps(record):
+    # nonzero table steps of each loop under each shift, from the loop writes and the control in force in
+    # their write cycles
+    counts = {(field, shift): 0 for field in ('kp', 'ks', 'kg') for shift in range(8)}
+    events = sorted([(cycle, Control.unpack(packed)) for cycle, packed in record.controls]
+                    + [(line, None) for time, domain, level, line in record.reset_edges
+                       if domain == 'core' and not level], key=lambda event: event[0])
+    control = Control()
+    table = [ENTRY_DEFAULT] * 16
+    for cycle, pair, lock, entry in sorted(record.updates, key=lambda update: update[0]):
+        while events and events[0][0] < cycle:
+            control = events.pop(0)[1]
+            if control is None:
+                control = Control()
+                table = [ENTRY_DEFAULT] * 16
+        if entry is None:
+            continue
+        gain, phase, slope = table[pair + 1]
+        counts[('kg', control.kg)] += entry[0] != gain
+        counts[('kp', control.kp)] += entry[1] != phase
+        counts[('ks', control.ks)] += entry[2] != slope
+        table[pair + 1] = entry
+    return counts
 
 
 def format_line(line, output):
@@ -836,13 +930,16 @@ def main():
 
     failed = False
     total_cycles = total_bytes = 0
+    steps = {}
     started = time.time()
     for index, case in enumerate(CASES):
         if arguments.names and case.__name__ not in arguments.names:
             continue
         plan = case(index + 1)
         emitter, lines, outputs, block = expected_lines(plan)
-        problems = check_run(block.record) + phase_problems(lines, block.record)
+        for key, count in shift_steps(block.record).items():
+            steps[key] = steps.get(key, 0) + count
+        problems = check_run(block.record, plan.probes) + phase_problems(lines, block.record, plan.probes)
         for problem in problems:
             print(f'{plan.name}: {problem}')
         failed |= bool(problems)
@@ -855,6 +952,12 @@ def main():
         print(f'{plan.name}: {len(lines)} cycles, {size} bytes, {len(block.record.reads)} reads, '
               f'{len(block.record.controls)} control applies, {len(block.record.updates)} loop updates, '
               f'{idle} idle cycles')
+    for field in ('kp', 'ks', 'kg'):
+        print(f'{field} steps by shift: ' + ', '.join(f'{shift}: {steps.get((field, shift), 0)}' for shift in range(8)))
+    missing = [f'{field} = {shift}' for (field, shift), count in sorted(steps.items()) if count == 0]
+    if missing and not arguments.names:
+        print('no loop step under ' + ', '.join(missing))
+        failed = True
     print(f'total {total_cycles} cycles, {total_bytes} bytes, {time.time() - started:.1f} s')
     return 1 if failed else 0
 

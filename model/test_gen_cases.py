@@ -1,0 +1,68 @@
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from gen_cases import DRIVE_DELAY, probe_problems, shift_steps
+from scr_model import ENTRY_DEFAULT, Control, Record, core_time
+
+
+def release_record(release_line, snapshots):
+    record = Record()
+    record.reset_edges = [(core_time(release_line - 21) + DRIVE_DELAY, 'ring', 0, release_line - 21),
+                          (core_time(release_line) + DRIVE_DELAY, 'ring', 1, release_line)]
+    record.snapshots = snapshots
+    return record
+
+
+class ShiftStepTests(unittest.TestCase):
+
+    def test_steps_counted_under_the_control_in_force(self):
+        gain, phase, slope = ENTRY_DEFAULT
+        record = Record()
+        record.controls = [(100, Control(kp=3, ks=4, kg=5).pack())]
+        record.updates = [(100, 0, False, (gain, phase + 1, slope)),
+                          (101, 1, False, (gain + 1, phase, slope - 1)),
+                          (102, 1, False, (gain + 1, phase, slope - 1))]
+        counts = shift_steps(record)
+        self.assertEqual(counts[('kp', 2)], 1)
+        self.assertEqual(counts[('kg', 5)], 1)
+        self.assertEqual(counts[('ks', 4)], 1)
+        self.assertEqual(sum(counts.values()), 3)
+
+    def test_core_reset_returns_the_defaults(self):
+        gain, phase, slope = ENTRY_DEFAULT
+        record = Record()
+        record.controls = [(10, Control(kp=7).pack())]
+        record.reset_edges = [(core_time(50), 'core', 0, 50)]
+        record.updates = [(40, 0, False, (gain, phase + 5, slope)), (60, 0, False, (gain, phase + 5, slope))]
+        counts = shift_steps(record)
+        self.assertEqual(counts[('kp', 7)], 1)
+        self.assertEqual(counts[('kp', 2)], 1)
+
+    def test_frozen_pair_is_no_step(self):
+        record = Record()
+        record.updates = [(40, 3, True, None)]
+        self.assertEqual(sum(shift_steps(record).values()), 0)
+
+
+class ProbeTests(unittest.TestCase):
+
+    def test_probe_before_the_earliest_extra_toggle(self):
+        record = release_record(1000, {cycle: 7 for cycle in range(900, 1300)})
+        self.assertEqual(probe_problems(record, {1029}), [])
+
+    def test_probe_that_can_meet_the_extra_toggle(self):
+        record = release_record(1000, {cycle: 7 for cycle in range(900, 1300)})
+        self.assertIn('can meet the extra toggle', probe_problems(record, {1030})[0])
+
+    def test_status_must_hold_while_the_publish_waits(self):
+        snapshots = {cycle: 7 for cycle in range(900, 1300)}
+        snapshots[1100] = 8
+        record = release_record(1000, snapshots)
+        self.assertIn('snapshot moves', probe_problems(record, {1029})[0])
+
+
+if __name__ == '__main__':
+    unittest.main()
