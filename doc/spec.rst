@@ -792,6 +792,10 @@ With ``scan_mode`` = 1 the reset synchronizers pass the raw resets and every SRA
 Clock gates are placed on the correlator, the loop unit, each of the 15 table entries and the ring registers.
 The lanes run every cycle and are not gated.
 
+``scan_en`` reaches every scan flop and clock gate through a buffer tree of clusters of at most eight loads, built by the flow from the flops up.
+It switches only between shift and capture, so sign-off holds it constant in both modes.
+The flow's report times the tree against the shift cycle instead: the tester takes half of the 40 ns, as for ``scan_in``, and the tree must reach every load within the other half less the 1.2 ns shift uncertainty and 0.4 ns of setup, 18.4 ns.
+
 
 Floorplan
 =========
@@ -1066,7 +1070,8 @@ The placement of sign-off 02 by unit (``runs/place-units.png``, drawn by ``scrip
      - in the gap between the south SRAMs
 
 Signals are routed on Metal1 to Metal5.
-The power grid uses Metal1 rails along the cell rows, horizontal Metal5 straps and vertical TopMetal1 straps, and the TopMetal1 straps are the block's supply pins.
+The power grid uses Metal1 rails along the cell rows, horizontal Metal5 straps (1.2 um at a 52.92 um pitch) and vertical TopMetal1 straps (2.2 um at a 75.6 um pitch), and the TopMetal1 straps are the block's supply pins.
+The via stacks from the rails to TopMetal1 block Metal2 to Metal5 under each strap, so the straps are as narrow as the platform's own grid.
 Metal5 straps run across each SRAM and join its vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).
 TopMetal2 is not drawn and belongs to the chip.
 Static IR drop stays within 3% of the supply on each rail, measured from the TopMetal1 pins.
@@ -1080,6 +1085,8 @@ The input flops and the output flops are leaves of this tree at the west and eas
 The correlator, the loop unit, the table entries and the ring registers hang below their clock gates, which are placed next to the logic they gate.
 Everything else, the lanes included, hangs on ungated branches.
 The clock pins of the SRAMs (``A_CLK``, ``B_CLK``) are on the tree, and the hold of the SRAM inputs is met with delay cells.
+The tree builder allows for more delay below a clock gate than the gated branch has, so the flow adds buffers ahead of each gate's clock pin until the mean arrival of its registers meets that of the ungated sinks, after the tree and again on the extracted routed wires.
+Each SRAM output drives a buffer at its pin, since an SRAM output is limited to 64 fF.
 ``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
 
 
@@ -1112,6 +1119,9 @@ Scan flops (``sg13g2_sdfrbpq_1``) have 0.41 to 0.46 ns clock to Q and 0.31 to 0.
    * - SRAM input hold
      - ``ADDR`` 0.92 to 1.16 and ``DIN`` 1.07 to 1.20 at a tree's clock slew, about 0.4 at the fast corner
      - about two delay cells on each of about 212 SRAM inputs
+
+Parasitics are extracted with the kit's OpenRCX rules for this metal stack (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules`` in the PDK, identical to the flow platform's ``rcx_patterns.rules``) in the flow, its ECO stage and the own checks.
+The slow corner is timed with the extracted capacitance scaled by 1.12 and the fast corner with it scaled by 0.88, as sign-off times them.
 
 The 1.7 ns of the input path are needed for the wire from the pins, so no logic sits ahead of the input flops.
 A rotator stage of three iterations at about 1.75 ns each fits the 5.85 ns stage.
