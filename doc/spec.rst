@@ -1042,7 +1042,7 @@ The band runs west to east with the data.
 The input flops sit at the west pins, the two lanes lie side by side toward the east, and the output flops sit at the east pins.
 The table, the loop unit and the correlator are placed in the middle of the band between the address pins of the SRAMs.
 The read-data flops of each SRAM are placed at its ``B_DOUT`` pins, and the ring logic sits by the north pins.
-The placement of sign-off 02 by unit (``runs/place-units.png``, drawn by ``scripts/unit_picture.py`` with each cell in the color of the registers it feeds) has the input flops at the west pins and the ring at the north pins as planned, but the lanes spread over the whole width of the band, lane 1 through its middle and lane 0 along its south and east sides, with the correlator between the south SRAMs, the table across the north half and the loop unit in the north-east and around the center.
+The final placement of sign-off 03 by unit (``runs/place-units.png``, drawn from its routed DEF by ``scripts/unit_picture.py`` with each cell in the color of the registers it feeds) has the input flops at the west pins and the ring at the north pins as planned, but the lanes spread over the whole width of the band, lane 1 through its middle and lane 0 along its south and east sides, with the correlator between the south SRAMs, the table across the north half and the loop unit in the north-east and around the center.
 
 .. list-table:: Pin edges
    :header-rows: 1

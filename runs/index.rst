@@ -159,3 +159,46 @@ A dash marks a figure that the run does not give.
      - 0
      - 822,240
      - signoff-02
+   * - route 03
+     - 11ef421
+     - ECO, stopped in its third round
+     - -0.197 (extracted, before the ECO); -0.094 after two rounds
+     - -0.63
+     - -0.072 (fast, before the ECO); +0.050 after two rounds
+     - 0
+     - 0
+     - -
+     - closure-01
+   * - route 04
+     - 1fbec6f
+     - detailed route
+     - +0.009 (extracted, before the ECO)
+     - 0
+     - -0.064 (fast, same)
+     - 0
+     - 0
+     - -
+     - closure-01
+   * - sign-off 03
+     - 1fbec6f, ECO of 55bbb20, sign-off at adb8b3f
+     - whole sign-off, with ECO: SIGNOFF PASS
+     - +0.088
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 831,033
+     - signoff-03
+   * - synthesis 01
+     - 4d8ca98 and variants of the synthesis script
+     - placement
+     - -0.046 (best variant; -0.045 before)
+     - -0.22
+     - -
+     - -
+     - -
+     - -
+     - synth-01
+
+Two records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database) and latency-01 (the timing simulation of the same database).
+Sign-off 03's own views and latency check are in signoff-03.

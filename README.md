@@ -7,63 +7,63 @@ It is hardened as one flat IHP SG13G2 block, `scr`, at 140 MHz, with four two-po
 
 ![Routed layout](runs/route.png)
 
-The picture is the final block of sign-off 02 (route 02 with the ECO, RTL of commit 3ae13b2): the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included. The placement picture of placement 04 is in runs/place.png.
+The picture is the final block of sign-off 03: the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included.
+The placement by unit of the same database is in runs/place-units.png.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the frozen RTL (commit 3ae13b2).
+Figures come from sign-off 03 (runs/signoff-03.rst), the `make signoff` of a clean clone whose stage results are those of commit adb8b3f, on the frozen RTL (commit 3ae13b2), unless the last column names another run.
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, with 5% derates, the specification's uncertainty and scan flops in.
-"Sign-off 02" is the whole `signoff run` of `make signoff` in a clean clone, on route 02 with the ECO (runs/signoff-02.rst), and "sign-off 01" the first run, on route 01 without it (runs/signoff-01.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk`, setup | 7.14 ns | **missed** by 0.314 ns at the slow corner (60 endpoints, the worst the correlator's clock gating check); met at the typical (+1.383 ns) and fast corners; sign-off 01 had -14.19 ns | sign-off 02 |
-| hold | 50 ps uncertainty, both corners | **missed** by 0.048 ns at the fast corner on 3 SRAM data inputs; met at the slow corner (+0.016 ns) | sign-off 02 |
-| ring clock `clk_ring` | 50 ns | met | sign-off 02 |
-| scan shift | 40 ns on both clocks, 8 chains | met (setup +2.318 ns, hold +0.038 ns); all 8 chains shift through in the own simulation of the final netlist | sign-off 02, own checks |
-| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met | sign-off 02 |
-| latency | 12 cycles, fixed | 12 cycles in every bench run, on the RTL and on the synthesized and final netlists | sign-off 02 (bench, gatesim) |
-| throughput | 2 bins per cycle | 2.00 | sign-off 02 (bench) |
-| outline | about 1.6:1 at 52% | core 1,832.64 x 1,145.34 um (1.600:1) at 52.1%; die 1,872.96 x 1,190.70 um (2.23 mm2) | placement 04 |
-| planned size | 31,000 cells (statement of work), 62,000 (locked limits) | 48,760 logic cells, 4,568 registers | sign-off 02 |
+| core clock `clk`, setup | 7.14 ns | met, +0.088 ns at the slow corner, +1.296 ns typical, +1.649 ns fast | sign-off 03 |
+| hold | 50 ps uncertainty, both corners | met, +0.013 ns at the fast corner, +0.120 ns at the slow corner | sign-off 03 |
+| ring clock `clk_ring` | 50 ns | met | sign-off 03 |
+| scan shift | 40 ns on both clocks, 8 chains | met (setup +1.132 ns, hold +0.049 ns); all 8 chains shift through in the own simulation of the final netlist | sign-off 03, own checks |
+| scan enable tree | within the shift cycle | 1.93 ns from the port to the latest load, against 18.4 ns (flow report) | sign-off 03 (flow report) |
+| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met | sign-off 03 |
+| latency | 12 cycles, fixed | 12 cycles in every bench run on the RTL and on the synthesized and final netlists, and for all 4,862 pairs of the timing simulation of the final netlist at both corners | sign-off 03 (bench, gatesim), latency check |
+| throughput | 2 bins per cycle | 2.00 | sign-off 03 (bench) |
+| outline | about 1.6:1 at 52%, fixed at RTL freeze | core 1,832.64 x 1,145.34 um (1.600:1) at 52.1%; die 1,872.96 x 1,190.70 um (2,230,133 um2, goal 2,229,000 to 2,231,300) | sign-off 03 (goals) |
+| size | about 49,000 cells (specification, Size) | 48,760 logic cells, 4,568 registers, 60,356 placed cells | sign-off 03 |
 | edges and SRAM pins | inputs west, outputs east, ring and status north, SRAM pins to the core | held by the floorplan check | CI |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 02 (routing), own checks |
-| static IR drop | 3% per rail | 0.134% (1.61 mV) | sign-off 02 |
-| DRC, LVS | no marker | DRC clean; LVS **5 opens** left by the ECO stage | sign-off 02 |
-| antennas | none | none | sign-off 02 |
-| power | not stated | 55.8 mW on the workload run (typical corner), 14.5 mW of it in the clocks | sign-off 02 |
-| clock insertion and skew (own measurement) | not stated | `clk` 2.005 to 2.578 ns, skew 0.573 ns; `clk_ring` 1.191 to 1.331 ns, skew 0.140 ns (slow, extracted); clock-path slew 0.249 ns at most, and the SDC sets no limit | own checks on the database of sign-off 02 |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 03 (routing), own checks |
+| static IR drop | 3% per rail | 0.124% (1.49 mV) | sign-off 03 |
+| DRC, LVS | no marker | clean | sign-off 03 |
+| antennas, electrical | none | none; every SRAM output under its 64 fF limit | sign-off 03 |
+| power | not stated | 56.0 mW on the workload run (typical corner), 14.6 mW of it in the clocks | sign-off 03 |
+| clock insertion and skew (own measurement) | not stated | `clk` 2.332 to 2.824 ns at the slow corner (skew 0.492 ns) and 0.974 to 1.169 ns at the fast corner (skew 0.195 ns); `clk_ring` skew 0.180 and 0.069 ns; clock-path slew 0.232 ns at most, and the SDC sets no limit | own checks on the database of sign-off 03 |
 
 ## Status
 
-The design is **not signed off**.
+The block `scr` is **signed off at its targets**: the whole `signoff run signoff/scr.toml --record` of sign-off 03 gave SIGNOFF PASS (28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record), the own checks passed, and `signoff/pending` holds no row.
+`runs/signoff.csv` comes from that run.
+One caveat stands: the clean clone was made at commit 1fbec6f and moved to commit 55bbb20 before the ECO stage and to adb8b3f before `signoff run`, so the run is not one make at one commit, although by the content stamps every stage result is that of adb8b3f.
 The RTL is frozen at commit 3ae13b2 (specification, section RTL freeze).
-The whole design, with the four SRAMs, both lanes, the 16-entry table, the correlator, the loop unit and the ring, has been placed, clocked, routed, repaired by the ECO stage and streamed to GDS at full size, and `make signoff` in a clean clone rebuilt every result from synthesis to GDS and ran the whole sign-off in both modes and the own checks (sign-off 02).
-Its verdict was SIGNOFF FAIL: routing, LVS and parasitics fail on 5 nets that the ECO stage left open, slack and electrical are open, and antenna, clocks and record failed only because their pending rows and recorded figures were those of sign-off 01.
-Judged again with `--record` and the pending rows brought up to date, the same database gave SIGNOFF OPEN (24 passed, open: routing, lvs, parasitics, slack, electrical).
-Every miss stands in `signoff/pending` with its figure and cause.
 
-The routed setup miss of sign-off 01 (-14.19 ns) was traced to placement.
-The detailed placer treated the 50% blockages over the channels between the SRAMs as full ones and packed their cells into the channel mouths, where route 01 detoured 766 of its 775 detoured nets.
-With the pockets capping only the global placer (commit 696ca22), detailed routing took 33 minutes in place of 3 hours 20 minutes, and no net detoured (runs/place-07.rst).
+What closed the misses of sign-off 02 (runs/closure-01.rst):
+
+- the flow and its ECO stage now extract and scale the parasitics of each corner as sign-off does (the correlator's gating check read +0.054 ns on the flow's SPEF and -0.313 ns on sign-off's)
+- each clock gate's clock pin takes buffers until its registers meet the mean arrival of the ungated sinks (the correlator's registers had run 0.36 ns early)
+- setup repair's chains of rebuffer cells are taken out after every repair (22 in a row on route 03's worst path)
+- the ECO repairs, routes and extracts in rounds, so that its figures are sign-off's
+- every SRAM output has a buffer at its pin, scan enable is a tree of four levels, the TopMetal1 straps are 2.2 um wide, and the global router holds Metal3 back further and weighs resistance, which moved long nets onto Metal5
 
 Closed:
 
-- specification, interface specification, integration notes and the review table with the runs that cover each finding
-- bit-exact reference model and the generated bench vectors
-- bench, coverage (100% of lines, 99.7% of branches) and mutants (26 of 30, and 19 of 20 in control logic) pass in CI
-- placed timing within 5% of the period (placements 04 and 07)
-- in sign-off 02: gatesim (the latency check on the final netlist), equivalence, RTL match, structure, crossings, placement, macros, grid, DRC, power, IR drop, corners, SDC, constraints, exceptions and goals pass, and no antenna violation, LVS short or clock slew miss is left
-- the own checks (scan shift through all 8 chains of the final netlist, four-state reset, clock insertion, skew and slew, utilisation, TopMetal2) pass on the final database of sign-off 02 and fail on their deliberate faults
+- specification, interface specification, integration notes and the review table
+- bit-exact reference model and the generated bench vectors, which now step every shift value of each loop and sweep the resets at minimum length over every cycle of both handshakes
+- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI
+- the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 23 min on the committed proofs; the read enable of `u_hist_le` in functional operation only)
+- in sign-off 03 every check passes; the hand-off views are written and checked by `make views`, and the latency check passes on the final netlist at both corners
 
 Open:
 
-- setup misses by 0.314 ns at the slow corner on 60 endpoints, the worst the clock gating check of the correlator's gate, which already failed after the tree (tree 02); hold misses by 0.048 ns at the fast corner on 3 SRAM data inputs
-- 5 open nets from the ECO stage in sign-off 02: it flipped a cloned coefficient register in place and swapped two inputs of one gate without routing their nets again; `flow/eco.tcl` now routes the nets of flipped and pin-swapped cells (commit 8c85911), and on route 02 sign-off's routing and LVS checks then found no open, but no whole sign-off has run on that stage yet
-- two read-data outputs of one SRAM load 72 to 89 fF against the SRAM's own limit of 64 fF
-- one Metal2 short marker pair of the router's own checker, between a reset buffer's net and a via-stack pad of the TopMetal1 grid, which sign-off's DRC and LVS did not report
-- five mutants survive, and no bench run tells them apart from the design: the first stage of the control-ready synchronizer without reset, the read enable of `u_hist_le` stuck at 1, bit 1 of the ring's control settle count stuck at 1, the input unit's slot states without reset, and the correlator's busy flag never cleared by its last sums; they were argued from the RTL to have no effect at the ports, which no test shows
-- the locked planned size (62,000 cells) is twice the statement of work's 31,000, and the netlist (48,760 logic cells) lies between them; the specification's Size section gives the corrected plan
+- the `clk` skew is 0.49 ns at the slow corner, above the 0.25 ns that closure aimed at; the ungated tree was not balanced
+- the adders still come out of ABC as ripple carry; a synthesis that splits them out (runs/synth-01.rst) gained the loop unit up to 1.7 ns but no lane path, and is not in the flow
+- the hand-off views are built by `make views` but not yet committed or named in `[[rebuilt]]`, and no release has been made
+- the latency check is run by `make signoff` from commit bec80a4 on, but sign-off 03's make predates it, so it was run by hand on that database
 
 ## Layout of the repository
 
@@ -82,7 +82,7 @@ Open:
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (version 1.6d was used), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
+The project needs the installed sign-off command `signoff` (version 1.6d was used), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, SymbiYosys with Yosys-SMTBMC and Yices for `make formal`, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 Every stage runs at a fixed thread count (`THREADS`, 8 by default), because the placer and router repeat exactly only at the same count.
 
 ## Commands
@@ -93,8 +93,10 @@ Every stage runs at a fixed thread count (`THREADS`, 8 by default), because the 
 | `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check, with its deliberate fault |
 | `make place report` | synthesis to placement, with the placed timing report and picture |
 | `make final` | every stage to the routed, extracted database and the GDS |
-| `make views` | the hand-off views (LEF, Liberty at both corners, netlist, SPEF, SDC of both modes) in `build/scr/views` |
-| `make signoff` | `make final views`, the whole `signoff run signoff/scr.toml`, then `make own-checks` |
+| `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF of the slow, typical and fast corners, SDC of both modes) in `build/scr/views`, each checked |
+| `make signoff` | `make final views`, the views' deliberate faults, the latency check, the whole `signoff run signoff/scr.toml --record`, then `make own-checks` |
+| `make latency-check` | timing simulation of the final netlist with SDF at both corners, 12 cycles for every pair |
+| `make formal` | equivalence proofs, against the design, of the four mutants that survive the bench, with the deliberate fault each proof must refuse |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, clock insertion, skew and slew, utilisation and TopMetal2 |
 | `python3 -m unittest discover -s model` | the reference model's unit tests |
 
