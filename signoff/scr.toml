@@ -141,3 +141,16 @@ scheme = "other"
 from = ["rst_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives every flop's reset directly and holds it inactive while shifting"
+
+# hand-off views, equal to those that make views writes from the final database
+[[rebuilt]]
+committed = "views/scr.lef"
+built = "build/scr/views/scr.lef"
+
+[[rebuilt]]
+committed = "views/scr_*.lib"
+built = "build/scr/views/scr_*.lib"
+
+[[rebuilt]]
+committed = "views/scr_*.sdc"
+built = "build/scr/views/scr_*.sdc"
