@@ -56,13 +56,14 @@ Closed:
 - bit-exact reference model and the generated bench vectors, which now step every shift value of each loop and sweep the resets at minimum length over every cycle of both handshakes
 - bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 23 min on the committed proofs; the read enable of `u_hist_le` in functional operation only)
-- in sign-off 03 every check passes; the hand-off views are written and checked by `make views`, and the latency check passes on the final netlist at both corners
+- in sign-off 03 every check passes; the hand-off views are written and checked by `make views`, the small ones are committed in `views/` and held equal to the rebuilt ones (`[[rebuilt]]`, which passed on the database of sign-off 03), and the latency check passes on the final netlist at both corners
+- the cloned coefficient registers of sign-off 03, with their loads and places, are listed in runs/cloned-registers.txt
 
 Open:
 
 - the `clk` skew is 0.49 ns at the slow corner, above the 0.25 ns that closure aimed at; the ungated tree was not balanced
 - the adders still come out of ABC as ripple carry; a synthesis that splits them out (runs/synth-01.rst) gained the loop unit up to 1.7 ns but no lane path, and is not in the flow
-- the hand-off views are built by `make views` but not yet committed or named in `[[rebuilt]]`, and no release has been made
+- no release has been made: release 1.0 needs `make signoff` at one commit in a clean checkout and `signoff run --release`
 - the latency check is run by `make signoff` from commit bec80a4 on, but sign-off 03's make predates it, so it was run by hand on that database
 
 ## Layout of the repository
@@ -78,6 +79,8 @@ Open:
 | `scripts/` | CI, content stamps, floorplan check, the own sign-off scripts and the placement tile density script |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface specification, integration notes and review table |
+| `views/` | the small hand-off views of the signed-off block (LEF, Liberty at both corners, SDC of both modes), written by `make views` |
+| `formal/` | equivalence proofs of the mutants that change no port |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
 ## Tools
