@@ -3,18 +3,22 @@ read_db $build/3_place.odb
 source flow/timing.tcl
 estimate_parasitics -placement
 
-# trees of both clocks, with the memories' clock pins and the port registers as sinks
+# trees of both clocks, with the port registers as sinks; the memories' clock pins join the tree after
+# it is built (flow/gates.tcl)
+source flow/gates.tcl
+set memory_clocks [detach_memory_clocks]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter \
   -distance_between_buffers $tree_buffer_distance -repair_clock_nets
+attach_memory_clocks $memory_clocks clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# gated branches against the ungated sinks
-source flow/gates.tcl
+# gated branches against the ungated sinks, then the early leaves against the rest
 balance_gates clk 1
 balance_gates clk_ring 1
+balance_leaves clk $tree_leaf_window
 report_clock_skew -digits 3 > $reports/4_cts.skew.txt
 
 # port budgets now count from the tree's mean arrival

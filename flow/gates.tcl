@@ -67,3 +67,248 @@ proc balance_gates {clock estimate} {
   }
   return $added
 }
+
+# the leaf nets of a clock: each buffer whose loads are all register or memory clock pins, with those
+# pins, the net that drives it, and whether a clock gate lies above it
+proc clock_leaves {clock} {
+  set leaves {}
+  set front [list [list [[ord::get_db_block] findNet $clock] 0]]
+  while {[llength $front]} {
+    lassign [lindex $front 0] net gated
+    set front [lrange $front 1 end]
+    set sinks {}
+    set inner 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set gate [string match *lgcp* $master]
+      if {$gate || [string match sg13g2_buf_* $master]} {
+        incr inner
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [list [$output getNet] [expr {$gated || $gate}]]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] && !$inner && $driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      dict set leaves [$driver getName] [dict create sinks $sinks input [[$driver findITerm A] getNet] gated $gated]
+    }
+  }
+  return $leaves
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# the tree builder gives the memories a tree of their own, balanced to the registers by chains of up to
+# eight delay buffers, with clock pins of memories 600 um apart on one chain (in sign-off 03 the memories'
+# clock pins came 0.28 ns after the registers' mean at the slow corner, and set the skew); their clock
+# pins leave the clock net while the tree is built and are then driven by a buffer of their own beside
+# each memory, from the net that feeds the nearest ungated leaf, so that they arrive with the registers
+proc detach_memory_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    foreach name {A_CLK B_CLK} {
+      set iterm [$inst findITerm $name]
+      dict lappend detached [$inst getName] [list $name [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+proc attach_memory_clocks {detached clock} {
+  set block [ord::get_db_block]
+  set leaves [clock_leaves $clock]
+  set index 0
+  dict for {name pins} $detached {
+    set inst [$block findInst $name]
+    # a point just outside the memory's edge at its clock pins
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign $pin pin_name net_name
+      if {$net_name ne $clock} {
+        error "$name/$pin_name was on $net_name, not on $clock"
+      }
+      set box [[$inst findITerm $pin_name] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    set outline [$inst getBBox]
+    set gap [ord::microns_to_dbu 3.0]
+    set sides [list [expr {abs($y - [$outline yMin])}] [expr {abs($y - [$outline yMax])}] \
+      [expr {abs($x - [$outline xMin])}] [expr {abs($x - [$outline xMax])}]]
+    switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
+      0 { set y [expr {[$outline yMin] - $gap}] }
+      1 { set y [expr {[$outline yMax] + $gap}] }
+      2 { set x [expr {[$outline xMin] - $gap}] }
+      3 { set x [expr {[$outline xMax] + $gap}] }
+    }
+    # the nearest ungated leaf whose driving net has room under the fanout limit
+    set best ""
+    set best_distance 0
+    dict for {leaf info} $leaves {
+      if {[dict get $info gated] || [net_loads [dict get $info input]] >= $::tree_cluster_size} continue
+      lassign [[$block findInst $leaf] getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of $clock can drive the clock pins of $name"
+    }
+    set input [dict get [dict get $leaves $best] input]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_clock_buffer] clkbuf_memory_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+      [$inst findITerm [lindex $pin 0]] connect $net
+    }
+    puts [format "memories: %s clock pins on %s, driven from %s beside leaf %s, %.0f um away" $name \
+      [$buffer getName] [$input getName] $best [ord::dbu_to_microns $best_distance]]
+    incr index
+  }
+}
+
+# every register and memory clock pin of a clock, with the net that drives it; a net whose loads are
+# all such pins is a leaf, and its driver a leaf buffer
+proc clock_sinks {clock} {
+  set sinks {}
+  set front [list [[ord::get_db_block] findNet $clock]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *lgcp* $master] || [string match sg13g2_buf_* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      } elseif {![string match clkload* [$inst getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# the tree builder leaves about 1% of the sinks of clk up to 0.25 ns ahead of the rest (sinks that it
+# hangs on upper nets of the tree, and repeaters that fall unevenly on its trunks) and a few leaves
+# behind it: a late leaf's buffer takes the largest size, and early sinks take a buffer, at the input of
+# their leaf buffer where all its sinks are early and at the pin otherwise, until they lie within the
+# window below the 99th percentile of all sinks
+proc balance_leaves {clock window} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set all {}
+  foreach iterm [clock_sinks $clock] {
+    lappend all [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  }
+  set all [lsort -real $all]
+  set high [lindex $all [expr {int(0.99 * [llength $all])}]]
+  set low [expr {$high - $window}]
+  puts [format "leaves: %s, %d sinks at %.3f to %.3f ns, band %.3f to %.3f ns" $clock \
+    [llength $all] [lindex $all 0] [lindex $all end] $low $high]
+  set resized 0
+  set added 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers {}
+    set pins {}
+    foreach iterm [clock_sinks $clock] {
+      set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+      set net [$iterm getNet]
+      set driver NULL
+      set leaf 1
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } elseif {[string match sg13g2_buf_* [[[$other getInst] getMaster] getName]] ||
+                  [string match *lgcp* [[[$other getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+      }
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set leaf 0
+      }
+      if {$leaf} {
+        dict lappend drivers [$driver getName] $arrival
+      } elseif {$arrival < $low} {
+        lappend pins $iterm
+      }
+    }
+    set early {}
+    dict for {name arrivals} $drivers {
+      if {[tcl::mathfunc::max {*}$arrivals] < $low} {
+        lappend early $name
+      } elseif {[tcl::mathfunc::min {*}$arrivals] < $low} {
+        foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+          if {![$iterm isOutputSignal] && [get_property [get_pins [$iterm getName]] arrival_max_rise] < $low} {
+            lappend pins $iterm
+          }
+        }
+      } elseif {$pass == 1 && [tcl::mathfunc::max {*}$arrivals] > $high + 0.02} {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne $::tree_root_buffer} {
+          replace_cell [get_cells $name] $::tree_root_buffer
+          incr resized
+        }
+      }
+    }
+    if {![llength $early] && ![llength $pins]} break
+    if {$pass == 1 && $resized} {
+      estimate_parasitics -placement
+    }
+    foreach name $early {
+      lassign [[$block findInst $name] getLocation] x y
+      insert_buffer -buffer_cell $::tree_leaf_buffer -load_pins [get_pins $name/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_leaf -net_name clknet_leaf
+    }
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell $::tree_leaf_buffer -load_pins [get_pins [$iterm getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_leaf -net_name clknet_leaf
+    }
+    incr added [expr {[llength $early] + [llength $pins]}]
+    puts "leaves: pass $pass, [llength $early] early leaf buffers and [llength $pins] early pins take a buffer"
+    estimate_parasitics -placement
+  }
+  estimate_parasitics -placement
+  set all {}
+  foreach iterm [clock_sinks $clock] {
+    lappend all [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  }
+  puts [format "leaves: %s, %d leaf buffers resized, %d buffers added, sinks at %.3f to %.3f ns" $clock \
+    $resized $added [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  return $added
+}

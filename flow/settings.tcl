@@ -89,7 +89,14 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer sg13g2_buf_8
 set tree_cluster_size 8
 set tree_cluster_diameter 60
-set tree_buffer_distance 100
+# repeaters on the trunks every 200 um: at 100 um the leaves lay 16 to 19 buffers deep and their arrivals
+# spread by 0.41 ns at the slow corner on estimated wires (0.37 ns at 200 um, with 1.1 ns less insertion)
+set tree_buffer_distance 200
+# the memories' clock pins hang on a buffer of their own beside each memory (flow/gates.tcl)
+set memory_clock_buffer sg13g2_buf_4
+# early sinks take a buffer until they lie within this window below the 99th percentile of the sinks
+set tree_leaf_buffer sg13g2_buf_2
+set tree_leaf_window 0.12
 set hold_margin 0.05
 # setup repair before routing keeps part of the 0.19 ns that route 03 lost between the tree and the
 # extracted wires
