@@ -110,8 +110,9 @@ include scripts/latency.mk
 # equivalence proofs of the mutants that change no port
 include formal/formal.mk
 
-# size by unit, placed area by group, placement picture by unit, pin table of the integration notes
-.PHONY: unit-size placed-area unit-picture pin-table
+# size by unit, placed area by group, placement picture by unit, pin table, model figures and SRAM tie
+# cells of the integration notes
+.PHONY: unit-size placed-area unit-picture pin-table model-table sram-ties
 unit-size: | $(BUILD)/logs
 	$(YOSYS) -l $(BUILD)/logs/unit_size.log -c scripts/unit_size.tcl
 	@cat $(BUILD)/reports/unit_size.txt
@@ -123,3 +124,9 @@ unit-picture:
 pin-table:
 	@test -n "$(RUN)" || { echo "RUN must name the run that made the LEF view"; exit 1; }
 	scripts/pin_table.py $(VIEWS)/$(DESIGN).lef "$(RUN)"
+model-table:
+	@test -n "$(RUN)" || { echo "RUN must name the run that made the Liberty views"; exit 1; }
+	scripts/model_table.py $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib --run "$(RUN)"
+sram-ties: | $(BUILD)/logs
+	STAGE=6_final $(OPENROAD) scripts/sram_ties.tcl > $(BUILD)/logs/sram_ties.log 2>&1 || { tail -30 $(BUILD)/logs/sram_ties.log; exit 1; }
+	@grep "^sram_ties" $(BUILD)/logs/sram_ties.log
