@@ -1085,7 +1085,10 @@ The input flops and the output flops are leaves of this tree at the west and eas
 The correlator, the loop unit, the table entries and the ring registers hang below their clock gates, which are placed next to the logic they gate.
 Everything else, the lanes included, hangs on ungated branches.
 The clock pins of the SRAMs (``A_CLK``, ``B_CLK``) are on the tree, and the hold of the SRAM inputs is met with delay cells.
+The tree builder would give the SRAMs a tree of their own, balanced to the registers by chains of delay buffers that join SRAMs far apart, so their clock pins leave the clock net while the tree is built; each SRAM's two clock pins then get a buffer of their own just outside its pin edge, fed from the net that drives the nearest ungated leaf buffer, so that they arrive with the registers.
+The tree's repeaters stand 200 um apart on its trunks.
 The tree builder allows for more delay below a clock gate than the gated branch has, so the flow adds buffers ahead of each gate's clock pin until the mean arrival of its registers meets that of the ungated sinks, after the tree and again on the extracted routed wires.
+After that the flow takes the 99th percentile of the arrivals at the sinks of ``clk`` on estimated wires, and gives every sink more than 0.12 ns ahead of it a buffer (ahead of its leaf buffer where all that buffer's sinks are early, and at the pin otherwise), while late leaf buffers take the largest size.
 Each SRAM output drives a buffer at its pin, since an SRAM output is limited to 64 fF.
 ``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
 
