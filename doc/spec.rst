@@ -1125,6 +1125,7 @@ Scan flops (``sg13g2_sdfrbpq_1``) have 0.41 to 0.46 ns clock to Q and 0.31 to 0.
 
 Parasitics are extracted with the kit's OpenRCX rules for this metal stack (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules`` in the PDK, identical to the flow platform's ``rcx_patterns.rules``) in the flow, its ECO stage and the own checks.
 The slow corner is timed with the extracted capacitance scaled by 1.12 and the fast corner with it scaled by 0.88, as sign-off times them.
+The ECO stage repairs on those parasitics, routes what it changed and extracts again, in up to three rounds, while a corner misses setup or hold or any pin is over its slew or capacitance limit.
 
 The 1.7 ns of the input path are needed for the wire from the pins, so no logic sits ahead of the input flops.
 A rotator stage of three iterations at about 1.75 ns each fits the 5.85 ns stage.

@@ -9,6 +9,8 @@ proc report_slack {stage} {
     puts [format "%s: %s setup %.3f ns, hold %.3f ns" $stage $corner \
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
+  puts [format "%s: %d pins over their slew limit, %d over their capacitance limit" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # the bounding box of a net's routed wire
@@ -241,14 +243,15 @@ puts "eco: [llength $detoured] detoured nets, $resized drivers resized and $buff
 
 # rounds of repair on the extracted wires: the resizer cannot estimate the nets it changes once the
 # parasitics come from a file, so each round routes its changes, extracts again and repeats while a
-# corner still misses
+# corner still misses or a pin is over its slew or capacitance limit (in sign-off 04 the first round's
+# routing took an SRAM address net three times its length, 0.65 ns of slew against the SRAM's 0.595)
 proc missed {} {
   foreach corner $::corner_names {
     if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
       return 1
     }
   }
-  return 0
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
