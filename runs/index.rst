@@ -199,6 +199,16 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - synth-01
+   * - sign-off 04
+     - 499d98c
+     - whole sign-off, with ECO: SIGNOFF FAIL (one SRAM pin's slew; views of sign-off 03)
+     - -0.056 (extracted, before the ECO); +0.142 after one round
+     - 0
+     - -0.066 (fast, before the ECO); +0.038 after one round
+     - 0
+     - 0
+     - 824,924
+     - signoff-04, clock-01
 
 Two records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database) and latency-01 (the timing simulation of the same database).
 Sign-off 03's own views and latency check are in signoff-03.
