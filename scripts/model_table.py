@@ -68,8 +68,8 @@ def figure(found, path, ports, clock, kinds, how):
         sys.exit(f"{path}: no {'/'.join(kinds)} arc of {', '.join(ports)} to {clock}")
     if how == "max":
         return f"up to {max(values):.2f}"
-    low, high = min(values), max(values)
-    return f"{low:.2f}" if abs(high - low) < 0.005 else f"{low:.2f} to {high:.2f}"
+    low, high = f"{min(values):.2f}", f"{max(values):.2f}"
+    return low if low == high else f"{low} to {high}"
 
 
 def main():
