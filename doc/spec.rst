@@ -920,9 +920,9 @@ Synthesis maps every adder as a Kogge-Stone prefix tree and every multiplier wit
 The combinational cells of the final database average 9.5 um2, close to the plan's 10 um2, so the area follows the count.
 
 The flow then adds cells for ties, repair, hold and the clock trees, and replaces every flop with a scan flop.
-The split below is taken from the final database of sign-off 02 by instance name and master (``scripts/placed_area.tcl``).
+The split below is taken from the final database of sign-off 05 (release 1.0) by instance name and master (``make placed-area STAGE=6_final``, ``scripts/placed_area.tcl``).
 
-.. list-table:: Placed area (final database of sign-off 02)
+.. list-table:: Placed area (final database of sign-off 05)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -932,11 +932,11 @@ The split below is taken from the final database of sign-off 02 by instance name
      - Core share
    * - logic (combinational cells from synthesis)
      - 44,170
-     - 418,288
+     - 418,464
      - 19.9%
-   * - scan flops, with 17 register clones
-     - 4,585
-     - 291,166
+   * - scan flops, with 16 register clones
+     - 4,584
+     - 291,102
      - 13.9%
    * - clock gates
      - 22
@@ -947,29 +947,37 @@ The split below is taken from the final database of sign-off 02 by instance name
      - 8,187
      - 0.4%
    * - repair buffers (design and setup repair)
-     - 7,535
-     - 59,282
+     - 7,405
+     - 59,781
      - 2.8%
    * - hold cells
-     - 350
-     - 5,723
+     - 160
+     - 2,613
+     - 0.1%
+   * - scan enable tree buffers
+     - 659
+     - 6,530
      - 0.3%
+   * - SRAM output buffers
+     - 128
+     - 1,858
+     - 0.1%
    * - clock tree buffers and dummy loads
-     - 1,813
-     - 38,431
-     - 1.8%
+     - 1,844
+     - 35,319
+     - 1.7%
    * - antenna diodes
-     - 89
-     - 484
+     - 87
+     - 474
      - 0.0%
    * - tap cells
      - 0
      - 0
      - 0.0%
    * - standard cells
-     - 59,692
-     - 822,239
-     - 39.2%
+     - 60,187
+     - 825,006
+     - 39.3%
    * - SRAMs
      - 4
      - 385,067
@@ -977,7 +985,7 @@ The split below is taken from the final database of sign-off 02 by instance name
 
 The flow places no tap cells.
 The synthesized logic keeps its area through the flow (418,070 um2 of combinational cells after synthesis), and the scan flops add 66,305 um2 over the plain ones.
-The cells that the flow adds take 112,107 um2, 14% of the standard-cell area, and the utilization of the core is 57.5% with the SRAMs.
+The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output buffers, clock tree and antenna diodes) take 114,762 um2, 14% of the standard-cell area, and the utilization of the core is 57.7% with the SRAMs.
 
 .. list-table:: Outline at RTL freeze (commit 3ae13b2, run of placement 04)
    :header-rows: 1
@@ -1042,7 +1050,7 @@ The band runs west to east with the data.
 The input flops sit at the west pins, the two lanes lie side by side toward the east, and the output flops sit at the east pins.
 The table, the loop unit and the correlator are placed in the middle of the band between the address pins of the SRAMs.
 The read-data flops of each SRAM are placed at its ``B_DOUT`` pins, and the ring logic sits by the north pins.
-The final placement of sign-off 03 by unit (``runs/place-units.png``, drawn from its routed DEF by ``scripts/unit_picture.py`` with each cell in the color of the registers it feeds) has the input flops at the west pins and the ring at the north pins as planned, but the lanes spread over the whole width of the band, lane 1 through its middle and lane 0 along its south and east sides, with the correlator between the south SRAMs, the table across the north half and the loop unit in the north-east and around the center.
+The placement of sign-off 05 by unit (``runs/place-units.png``, drawn from its placed DEF by ``scripts/unit_picture.py`` with each cell in the color of the registers it feeds) has the input flops at the west pins and the ring at the north pins as planned, but the lanes spread over the whole width of the band, lane 1 through its middle and lane 0 along its south and east sides, with the correlator between the south SRAMs, the table across the north half and the loop unit in the north-east and around the center.
 
 .. list-table:: Pin edges
    :header-rows: 1

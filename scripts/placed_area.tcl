@@ -12,6 +12,8 @@ set groups {
   ties        {master sg13g2_tie*}
   clock_tree  {name {clkbuf_* clkload* delaybuf_*}}
   hold_cells  {name hold*}
+  scan_enable {name scan_en_buffer*}
+  memory_out  {name memory_out*}
   repair      {name {place* fanout* input* output* wire* rebuffer* load_slew* split* max_length* max_cap*}}
   flops       {master sg13g2_*df*}
   clock_gates {master sg13g2_slgcp_*}
@@ -24,6 +26,8 @@ set labels {
   ties        "tie cells"
   repair      "repair buffers (design and setup repair)"
   hold_cells  "hold cells"
+  scan_enable "scan enable tree buffers"
+  memory_out  "SRAM output buffers"
   clock_tree  "clock tree (buffers and dummy loads)"
   antenna     "antenna diodes"
   taps        "tap cells"
@@ -102,7 +106,7 @@ set report [open $::env(BUILD_DIR)/reports/$stage.placed_area.txt w]
 puts $report [format "%-48s %8s %12s %8s" group cells "area um2" "of core"]
 set cells 0
 set used 0.0
-foreach group {logic flops clock_gates ties repair hold_cells clock_tree antenna taps memories fill} {
+foreach group {logic flops clock_gates ties repair hold_cells scan_enable memory_out clock_tree antenna taps memories fill} {
   set number [dict get $count $group]
   set size [dict get $area $group]
   puts $report [format "%-48s %8d %12.0f %7.1f%%" [dict get $labels $group] $number $size [expr {100 * $size / $core_area}]]
