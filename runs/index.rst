@@ -209,6 +209,16 @@ A dash marks a figure that the run does not give.
      - 0
      - 824,924
      - signoff-04, clock-01
+   * - sign-off 05 (release 1.0)
+     - d8c3107
+     - whole sign-off, with ECO: SIGNOFF PASS, and SIGNOFF PASS with --release
+     - -0.056 (extracted, before the ECO); +0.140 after two rounds
+     - 0
+     - -0.066 (fast, before the ECO); +0.052 after two rounds
+     - 0
+     - 0
+     - 825,006
+     - signoff-05
 
 Two records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database) and latency-01 (the timing simulation of the same database).
-Sign-off 03's own views and latency check are in signoff-03.
+Sign-off 03's own views and latency check are in signoff-03, and those of sign-off 05 in signoff-05.
