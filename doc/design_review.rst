@@ -9,7 +9,7 @@ DR-18 records a later change of the lane pipeline, made after the first full pla
 The fix column gives the rule as it stands in the Malachite-SCR specification.
 The last two columns name the test or run that covers the fix and what that run showed.
 Bench runs are named by their case file in ``tests/cases``.
-Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the synthesized and final netlists from four initial states (gatesim), and all of them passed.
+Sign-off 05 (release 1.0) ran every bench case on the RTL of commit 3ae13b2 (bench) and on the synthesized and final netlists from four initial states (gatesim), and all of them passed.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +27,14 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
        The loop compared the measured phase step with P(q+1) - P(q), so it drove every phase to P(1) and put a step of 28 x 328 LSB (about 50 degrees) on 14 clean boundaries.
      - The phase error is taken against P(q+1) - P(q) - 28 S(q) modulo a turn, and the slope error against S(q+1) - S(q).
      - ``common_slope``
-     - passes in the bench and gatesim of sign-off 03.
+     - passes in the bench and gatesim of sign-off 05.
    * - DR-2
      - serious
      - The measured gain step is a log2 ratio, but it was compared with the linear difference of the U2.14 entries.
        At G(0) = 1.0 and a true ratio of 1.5 the loop settled at 1.585 (0.47 dB off), and at G = 2.0 it settled at 2.585 instead of 3.0 (1.3 dB).
      - The gain error is taken against log2 G(q+1) - log2 G(q) and clamped, and the gain saturates within U2.14.
      - ``gain_ratio``
-     - passes in the bench and gatesim of sign-off 03.
+     - passes in the bench and gatesim of sign-off 05.
        The U2.14 gain limit is not reached in this run.
    * - DR-3
      - serious
@@ -43,16 +43,16 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - One coefficient register per subchannel, read by both lanes' multipliers and phase paths in the same cycle.
        Its load is fixed by DR-15.
      - ``workload`` on the RTL and on the routed netlist, ``gaps``
-     - passes: ``workload`` and ``gaps`` pass in the bench and gatesim of sign-off 03, on the RTL and on the final netlist, and the routed netlist meets setup (+0.088 ns at the slow corner).
+     - passes: ``workload`` and ``gaps`` pass in the bench and gatesim of sign-off 05, on the RTL and on the final netlist, and the routed netlist meets setup (+0.140 ns at the slow corner).
        In ``workload`` 877 subchannel boundaries join different coefficients, and in ``gaps`` 130 boundaries have invalid cycles between the two pairs.
-       The timing simulation of the final netlist of sign-off 03 runs 3 corrected frames of ``workload`` at both corners with every pair at 12 cycles.
+       The timing simulation of the final netlist of sign-off 05 runs 3 corrected frames of ``workload`` at both corners with every pair at 12 cycles.
    * - DR-4
      - serious
      - Seven rotator directions per stage were seven carry-propagate adds of about 1.75 ns each, about 12 ns against a 5.85 ns stage.
      - Directions are computed three per stage, each group registered one stage before the x/y group that uses it.
        The x/y groups run two iterations each in R5 to R10 at 12 iterations (see DR-18).
      - placed timing report, per rotator stage at the slow corner with scan flops, OCV and uncertainty
-     - passes: sign-off 03 meets setup at the slow corner by 0.088 ns.
+     - passes: sign-off 05 meets setup at the slow corner by 0.140 ns.
        Route 03's worst path was a rotator register of lane 0 (-0.197 ns), through 22 rebuffer cells in a row that setup repair had strung on it; with those chains taken out the rotators met setup in route 04.
    * - DR-5
      - serious
@@ -64,7 +64,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
        After either reset the sender toggles once more with stable data, and the receiver takes its last-seen flag from its settled synchronizer.
        Completed by DR-14 and DR-17.
      - ``core_reset``, ``ring_reset``, ``both_resets``, with each reset released in each cycle of a handshake, a ring access in the first cycle after it, and several clock phases
-     - passes: the three runs pass in the bench and gatesim of sign-off 03, at one ring phase each (38.3, 1.9 and 26.1 ns).
+     - passes: the three runs pass in the bench and gatesim of sign-off 05, at one ring phase each (38.3, 1.9 and 26.1 ns).
        Resets at their minimum length are asserted in every ``clk`` cycle of the status handshake (32 cycles after a frame start) and of the control handshake (28 cycles around the core's sample).
        The control flag is at both levels before a core reset, and a ring shift or capture starts in the first ring cycle after at least 16 releases of each run.
        Releases inside a handshake fall only 152 to 195 ns after a publish, none falls within 50 ns of a control update, and no ``ring_update`` comes within 35 ring cycles of a release.
@@ -79,9 +79,9 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
        Refined by DR-13.
        A frame found long only at position 256 does not cancel a pair whose write came earlier, because that pair's words were taken before the end under a checked ``ch_sub``.
      - ``first_blocks``, four-state reset simulation
-     - passes: ``first_blocks`` passes in the bench and gatesim of sign-off 03.
+     - passes: ``first_blocks`` passes in the bench and gatesim of sign-off 05.
        It sends 220 pairs before the first ``ch_sof``, pair 0 starts in block 1 with slots 1 to 7 empty and is not valid, entry 1 is first written in block 2, and no status read shows the alarm.
-       The four-state reset simulation of the own checks of sign-off 02, on the synthesized netlist with SRAMs that start unknown, runs 3 frames after both resets and finds no control output unknown (1,287 core and 184 ring checks).
+       The four-state reset simulation of the own checks of sign-off 05, on the synthesized netlist with SRAMs that start unknown, runs 3 frames after both resets and finds no control output unknown (1,287 core and 184 ring checks).
        It covers only the pairs that start in frames 0 to 2, and no run has a long frame.
    * - DR-7
      - serious
@@ -90,7 +90,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - A pair with either edge power below the power floor from the ring is not updated and clears its lock flag.
        The gain error is clamped.
      - ``muted``
-     - passes in the bench and gatesim of sign-off 03.
+     - passes in the bench and gatesim of sign-off 05.
        Pairs 4 and 5 (subchannel 5 muted) and 10 and 11 (subchannel 11 at noise level) are never written.
        The gain error clamp is not reached in this run.
    * - DR-8
@@ -99,14 +99,14 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - Starts are placed on an 11-bit block position and listed in full.
      - start-position assertion in every bench run
      - not run: the RTL and the testbench contain no start-position assertion.
-       The start positions are checked only through the output data and status reads, which match the model in every bench and gatesim run of sign-off 02.
+       The start positions are checked only through the output data and status reads, which match the model in every bench and gatesim run of sign-off 05.
    * - DR-9
      - minor
      - A short frame 7 moved pair 0's start to 12 cycles before pair 14 finished, so the loop got 52 cycles and the RTL had no rule for it.
      - A start that comes fewer than 128 cycles after the previous accepted start is dropped, and the pair waits one block.
        The loop writes at a fixed 184 cycles after the start.
      - ``frame_errors``
-     - partly: ``frame_errors`` passes in the bench and gatesim of sign-off 03, and drops 37 starts, the first of them pair 14 after a short frame 6.
+     - partly: ``frame_errors`` passes in the bench and gatesim of sign-off 05, and drops 37 starts, the first of them pair 14 after a short frame 6.
        Every dropped start and the start before it are invalid, and the model gives the same outputs and status reads without the drop rule.
        A start dropped next to a valid start, as in this case, is not run.
    * - DR-10
@@ -116,7 +116,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - The budgets are restated with ``sg13g2_sdfrbpq_1`` figures.
      - placed timing report at the slow corner with scan flops
      - partly: every timing run has scan flops, OCV and uncertainty in.
-       Placement 07 (commit 696ca22) came within 0.045 ns of the period, and sign-off 03 meets setup by 0.088 ns at the slow corner (see DR-4).
+       Placement 07 (commit 696ca22) came within 0.045 ns of the period, and sign-off 05 meets setup by 0.140 ns at the slow corner (see DR-4).
    * - DR-11
      - minor
      - SRAM input hold was read at an 8 ps clock slew and left out ``DIN``.
@@ -127,7 +127,8 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
        On the routed and extracted database of sign-off 01, hold misses by 0.069 ns at the fast corner on 73 endpoints, mostly SRAM address inputs.
        Tree 02 (commit 696ca22) inserted 252 hold buffers and met hold at both corners on estimated parasitics (fast corner +0.048 ns).
        In sign-off 02, after 98 more hold buffers from the ECO stage (350 hold cells in the final database), hold missed by 0.048 ns at the fast corner on 3 SRAM data inputs, because the flow timed the fast corner on wires 12% heavier than sign-off's.
-       With the parasitics scaled as sign-off scales them, sign-off 03 meets hold at the fast corner by 0.013 ns, its worst path an SRAM data input, after 273 hold buffers at the tree and 52 in the ECO stage.
+       With the parasitics scaled as sign-off scales them, sign-off 03 met hold at the fast corner by 0.013 ns, its worst path an SRAM data input, after 273 hold buffers at the tree and 52 in the ECO stage.
+       With the SRAMs' clock pins on the register tree (runs/clock-01.rst), sign-off 05 meets hold at the fast corner by 0.052 ns, its worst path an SRAM data input, after 121 hold buffers at the tree and 39 in the ECO stage (160 hold cells in the final database).
    * - DR-12
      - minor
      - The gap between the SRAMs in each row was given without halos.
@@ -135,7 +136,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - Restated.
      - floorplan check in CI (pin sides, keep-outs)
      - passes: the floorplan check of a CI run on a clean clone of commit 9cb8f90 held the placed design to its outline, macro places and orientations, keep-outs and pin sides, and failed on its deliberate fault.
-       The macro check of sign-off 02 found every SRAM inside the die, on the manufacturing grid and clear of overlaps.
+       The macro check of sign-off 02 found every SRAM inside the die, on the manufacturing grid and clear of overlaps, and it passes again in sign-off 05.
    * - DR-13
      - serious
      - A slot counted as good from its frame's ``ch_sof``, before the frame had been checked.
@@ -144,7 +145,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
        Validity is decided once at the start, with the current slot tested as filling or through its ``prev_good`` bit.
        An error event between the start and the write cancels the pair.
      - ``first_blocks``, ``frame_errors``
-     - passes in the bench and gatesim of sign-off 03.
+     - passes in the bench and gatesim of sign-off 05.
        In ``first_blocks`` the start of pair 14 in block 1 is rejected by its ``prev_good`` test alone, and entries 7 and 15 are first written in block 2.
        In ``frame_errors`` four valid starts are cancelled by a later error and four starts are rejected by a bad current slot.
    * - DR-14
@@ -154,7 +155,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - After a reset the receiver settles its flag synchronizer and then raises a ready level, which crosses back to the sender.
        The sender makes its extra toggle only once it sees ready.
      - ``core_reset``, ``ring_reset``, ``both_resets``
-     - passes in the bench and gatesim of sign-off 03, at one ring phase per run.
+     - passes in the bench and gatesim of sign-off 05, at one ring phase per run.
        At every ring reset release the core side leaves reset before the ring side has settled, which is the case of this row.
    * - DR-15
      - serious
@@ -163,7 +164,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - An alignment stage (R2) lets the register load at the end of C1 of the j = 0 pair itself, from entry 0 when that pair carries ``ch_sof``.
        The latency becomes 11 cycles, and 12 with DR-18.
      - ``frame_errors``, ``bypass_freeze``, latency assertion in every bench run
-     - passes in the bench and gatesim of sign-off 03.
+     - passes in the bench and gatesim of sign-off 05.
        ``frame_errors`` ends frames early at the start of subchannels 4 to 11 and inside subchannels 0, 6, 8, 12 and 15, and every run checks a latency of 12 cycles.
    * - DR-16
      - serious
@@ -171,7 +172,7 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
        With a shift gain of k an error below 2^k LSB gave no update, so a loop stopped short by up to 2^k - 1 LSB (at k = 7 a slope error of 127 LSB per bin, about 22 degrees at bin 31).
      - Each table value carries 7 fraction bits below its 16-bit value, so every shift from 0 to 7 keeps the whole error.
      - ``small_steps``
-     - passes: ``small_steps`` passes in the bench and gatesim of sign-off 03; it runs at shift gains of 6 and then under four control words that put every shift value from 0 to 7 on each loop, each value with 14 or more nonzero loop steps.
+     - passes: ``small_steps`` passes in the bench and gatesim of sign-off 05; it runs at shift gains of 6 and then under four control words that put every shift value from 0 to 7 on each loop, each value with 14 or more nonzero loop steps.
    * - DR-17
      - serious
      - The control shadow had an asynchronous reset.
@@ -179,9 +180,9 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - The crossing source registers (the shadow and the core status register) have no asynchronous reset.
        They hold through a reset and take their defaults synchronously when it ends.
      - ``ring_reset``, ``both_resets``
-     - partly: both runs pass in the bench and gatesim of sign-off 03, at one ring phase each, with ring resets at minimum length asserted in every ``clk`` cycle around the core's sample of a control update.
+     - partly: both runs pass in the bench and gatesim of sign-off 05, at one ring phase each, with ring resets at minimum length asserted in every ``clk`` cycle around the core's sample of a control update.
        A word corrupted inside a flop's setup window cannot appear in a zero-delay simulation, so these runs do not show the hazard.
-       The crossing check of sign-off 02 found the shadow and the status register read only under their synchronized flags (32 and 87 crossings), which is a check of structure alone.
+       The crossing check of sign-off 02 found the shadow and the status register read only under their synchronized flags (32 and 87 crossings), which is a check of structure alone; the crossing check passes again in sign-off 05.
    * - DR-18
      - serious
      - With ``ROT_ITERATIONS`` = 12 in five rotator stages (3, 3, 2, 2, 2), the two stages of three iterations missed setup by up to 1.66 ns after the first full placement at the slow corner with scan flops, OCV and uncertainty.
@@ -189,4 +190,4 @@ Sign-off 03 ran every bench case on the RTL of commit 3ae13b2 (bench) and on the
      - Six rotator stages of two iterations each.
        The latency becomes 12 cycles, equal to the limit, for every accepted ``ROT_ITERATIONS``.
      - placed timing report, every bench run's latency check
-     - partly: every bench and gatesim run of sign-off 03 passes its latency check at 12 cycles, with ``ROT_ITERATIONS`` = 12 only, and the routed netlist meets setup (see DR-4).
+     - partly: every bench and gatesim run of sign-off 05 passes its latency check at 12 cycles, with ``ROT_ITERATIONS`` = 12 only, and the routed netlist meets setup (see DR-4).

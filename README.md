@@ -7,44 +7,49 @@ It is hardened as one flat IHP SG13G2 block, `scr`, at 140 MHz, with four two-po
 
 ![Routed layout](runs/route.png)
 
-The picture is the final block of sign-off 03: the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included.
-The placement by unit of the same database is in runs/place-units.png.
+The picture is the final block of sign-off 05, the run of release 1.0: the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included.
+The placement by unit of the same run is in runs/place-units.png.
 
 ## Targets and results
 
-Figures come from sign-off 03 (runs/signoff-03.rst), the `make signoff` of a clean clone whose stage results are those of commit adb8b3f, on the frozen RTL (commit 3ae13b2), unless the last column names another run.
+Figures come from sign-off 05 (runs/signoff-05.rst), the `make signoff` of a clean clone of commit d8c3107 with an empty `build/`, on the frozen RTL (commit 3ae13b2), unless the last column names another run.
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, with 5% derates, the specification's uncertainty and scan flops in.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk`, setup | 7.14 ns | met, +0.088 ns at the slow corner, +1.296 ns typical, +1.649 ns fast | sign-off 03 |
-| hold | 50 ps uncertainty, both corners | met, +0.013 ns at the fast corner, +0.120 ns at the slow corner | sign-off 03 |
-| ring clock `clk_ring` | 50 ns | met | sign-off 03 |
-| scan shift | 40 ns on both clocks, 8 chains | met (setup +1.132 ns, hold +0.049 ns); all 8 chains shift through in the own simulation of the final netlist | sign-off 03, own checks |
-| scan enable tree | within the shift cycle | 1.93 ns from the port to the latest load, against 18.4 ns (flow report) | sign-off 03 (flow report) |
-| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met | sign-off 03 |
-| latency | 12 cycles, fixed | 12 cycles in every bench run on the RTL and on the synthesized and final netlists, and for all 4,862 pairs of the timing simulation of the final netlist at both corners | sign-off 03 (bench, gatesim), latency check |
-| throughput | 2 bins per cycle | 2.00 | sign-off 03 (bench) |
-| outline | about 1.6:1 at 52%, fixed at RTL freeze | core 1,832.64 x 1,145.34 um (1.600:1) at 52.1%; die 1,872.96 x 1,190.70 um (2,230,133 um2, goal 2,229,000 to 2,231,300) | sign-off 03 (goals) |
-| size | about 49,000 cells (specification, Size) | 48,760 logic cells, 4,568 registers, 60,356 placed cells | sign-off 03 |
+| core clock `clk`, setup | 7.14 ns | met, +0.140 ns at the slow corner, +1.312 ns typical, +1.660 ns fast | sign-off 05 |
+| hold | 50 ps uncertainty, both corners | met, +0.052 ns at the fast corner, +0.124 ns typical, +0.143 ns at the slow corner | sign-off 05 |
+| ring clock `clk_ring` | 50 ns | met | sign-off 05 |
+| scan shift | 40 ns on both clocks, 8 chains | met (setup +1.179 ns, hold +0.054 ns); all 8 chains shift through in the own simulation of the final netlist | sign-off 05, own checks |
+| scan enable tree | within the shift cycle | 2.09 ns from the port to the latest load, against 18.4 ns (flow report) | sign-off 05 (flow report) |
+| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met; port registers within 0.101 ns of the mean clock arrival at the slow corner | sign-off 05 |
+| latency | 12 cycles, fixed | 12 cycles in every bench run on the RTL and on the synthesized and final netlists, and for all 4,862 pairs of the timing simulation of the final netlist at both corners | sign-off 05 (bench, gatesim, latency check) |
+| throughput | 2 bins per cycle | 2.00 | sign-off 05 (bench) |
+| outline | about 1.6:1 at 52%, fixed at RTL freeze | core 1,832.64 x 1,145.34 um (1.600:1) at 52.1%; die 1,872.96 x 1,190.70 um (2,230,133 um2, goal 2,229,000 to 2,231,300) | sign-off 05 (goals) |
+| size | about 49,000 cells (specification, Size) | 48,760 logic cells, 4,568 registers, 60,187 placed cells | sign-off 05 |
 | edges and SRAM pins | inputs west, outputs east, ring and status north, SRAM pins to the core | held by the floorplan check | CI |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 03 (routing), own checks |
-| static IR drop | 3% per rail | 0.124% (1.49 mV) | sign-off 03 |
-| DRC, LVS | no marker | clean | sign-off 03 |
-| antennas, electrical | none | none; every SRAM output under its 64 fF limit | sign-off 03 |
-| power | not stated | 56.0 mW on the workload run (typical corner), 14.6 mW of it in the clocks | sign-off 03 |
-| clock insertion and skew (own measurement) | not stated | `clk` 2.332 to 2.824 ns at the slow corner (skew 0.492 ns) and 0.974 to 1.169 ns at the fast corner (skew 0.195 ns); `clk_ring` skew 0.180 and 0.069 ns; clock-path slew 0.232 ns at most, and the SDC sets no limit | own checks on the database of sign-off 03 |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 05 (routing), own checks |
+| static IR drop | 3% per rail | 0.124% (1.48 mV) | sign-off 05 |
+| DRC, LVS | no marker | clean | sign-off 05 |
+| antennas, electrical | none | none; every SRAM output under its 64 fF limit, the worst SRAM input slew 0.549 ns against 0.595 ns | sign-off 05 |
+| power | not stated | 54.9 mW on the workload run (typical corner), 13.6 mW of it in the clocks | sign-off 05 |
+| clock insertion and skew (own measurement) | not stated | `clk` 1.967 to 2.271 ns at the slow corner (skew 0.304 ns) and 0.803 to 0.950 ns at the fast corner (skew 0.147 ns); `clk_ring` skew 0.200 and 0.082 ns; clock-path slew 0.281 ns at most, and the SDC sets no limit | own checks on the database of sign-off 05 |
 
 ## Status
 
-The block `scr` is **signed off at its targets**: the whole `signoff run signoff/scr.toml --record` of sign-off 03 gave SIGNOFF PASS (28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record), the own checks passed, and `signoff/pending` holds no row.
+The block `scr` is **signed off at its targets, and released as release 1.0**: `make signoff` in a clean clone of commit d8c3107 with an empty `build/` gave SIGNOFF PASS for the whole `signoff run signoff/scr.toml --record` (29 passed; not applicable: lock, frozen, levels, faults, record), the own checks passed, and `signoff/pending` holds no row.
 `runs/signoff.csv` comes from that run.
-One caveat stands: the clean clone was made at commit 1fbec6f and moved to commit 55bbb20 before the ECO stage and to adb8b3f before `signoff run`, so the run is not one make at one commit, although by the content stamps every stage result is that of adb8b3f.
 The RTL is frozen at commit 3ae13b2 (specification, section RTL freeze).
+
+What changed since sign-off 03 (runs/clock-01.rst, runs/signoff-04.rst):
+
+- the SRAMs' clock pins leave the clock net while the tree is built and then hang on a buffer of their own beside each SRAM, fed from the register tree; the tree builder had balanced them with chains of delay buffers and clocked them 0.28 ns after the registers
+- the tree's repeaters stand 200 um apart, and sinks more than 0.12 ns ahead of the 99th percentile take a buffer; `clk` skew fell from 0.492 to 0.304 ns at the slow corner, the mean insertion from 2.585 to 2.072 ns, and the hold buffers at the tree from 273 to 121
+- the ECO stage repeats while any pin is over its slew or capacitance limit (sign-off 04 failed on one SRAM address pin that the first round's routing had lengthened)
 
 What closed the misses of sign-off 02 (runs/closure-01.rst):
 
-- the flow and its ECO stage now extract and scale the parasitics of each corner as sign-off does (the correlator's gating check read +0.054 ns on the flow's SPEF and -0.313 ns on sign-off's)
+- the flow and its ECO stage extract and scale the parasitics of each corner as sign-off does (the correlator's gating check read +0.054 ns on the flow's SPEF and -0.313 ns on sign-off's)
 - each clock gate's clock pin takes buffers until its registers meet the mean arrival of the ungated sinks (the correlator's registers had run 0.36 ns early)
 - setup repair's chains of rebuffer cells are taken out after every repair (22 in a row on route 03's worst path)
 - the ECO repairs, routes and extracts in rounds, so that its figures are sign-off's
@@ -53,18 +58,25 @@ What closed the misses of sign-off 02 (runs/closure-01.rst):
 Closed:
 
 - specification, interface specification, integration notes and the review table
-- bit-exact reference model and the generated bench vectors, which now step every shift value of each loop and sweep the resets at minimum length over every cycle of both handshakes
-- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI
+- bit-exact reference model and the generated bench vectors, which step every shift value of each loop and sweep the resets at minimum length over every cycle of both handshakes
+- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 05
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 23 min on the committed proofs; the read enable of `u_hist_le` in functional operation only)
-- in sign-off 03 every check passes; the hand-off views are written and checked by `make views`, the small ones are committed in `views/` and held equal to the rebuilt ones (`[[rebuilt]]`, which passed on the database of sign-off 03), and the latency check passes on the final netlist at both corners
-- the cloned coefficient registers of sign-off 03, with their loads and places, are listed in runs/cloned-registers.txt
+- the hand-off views are written and checked by `make views`; the small ones in `views/` are those of sign-off 05 and `[[rebuilt]]` holds them equal to the rebuilt ones; the latency check passes on the final netlist at both corners in `make signoff`
+- the cloned coefficient registers of sign-off 05, with their loads and places, are listed in runs/cloned-registers.txt
 
 Open:
 
-- the `clk` skew is 0.49 ns at the slow corner, above the 0.25 ns that closure aimed at; the ungated tree was not balanced
+- the `clk` skew is 0.304 ns at the slow corner (0.147 ns at the fast corner), above the 0.25 ns that closure aimed at: the tree stage holds the sinks within 0.15 ns on estimated wires, and routing widens the bulk of the spread to about 0.28 ns; balancing the leaves again on the extracted wires was not tried
 - the adders still come out of ABC as ripple carry; a synthesis that splits them out (runs/synth-01.rst) gained the loop unit up to 1.7 ns but no lane path, and is not in the flow
-- no release has been made: release 1.0 needs `make signoff` at one commit in a clean checkout and `signoff run --release`
-- the latency check is run by `make signoff` from commit bec80a4 on, but sign-off 03's make predates it, so it was run by hand on that database
+- the flow report's `scan_controls` group reads -0.014 ns at the core period (`scan_mode` to a clone's reset pin through the test bypass); sign-off times that path in `shift` mode only, where it meets
+
+## Release 1.0
+
+Release 1.0 of `scr` is commit d8c3107.
+Its `make -j2 THREADS=8 signoff` in a clean clone with an empty `build/` (sign-off 05, runs/signoff-05.rst) gave SIGNOFF PASS with every own check passing, the hand-off views rebuilt byte for byte equal to those in `views/`, and it wrote the `runs/signoff.csv` that is now committed.
+`signoff run signoff/scr.toml --release` on that build gave SIGNOFF PASS (30 passed; not applicable: lock, frozen, levels, faults) once `runs/signoff.csv` held that run's figures; a first release run, started before the make had recorded them, failed only on `record` (9,420 excepted endpoints against sign-off 03's 9,418).
+At the release bars sign-off does not run the kit's extra DRC rules or a density check; the make's own sign-off ran the extra rules and they passed.
+The commits after the release commit change records, documents and the scripts that write the documents' tables (`scripts/model_table.py`, `scripts/placed_area.tcl`, `scripts/worst_paths.py`); no stage and no step of `make signoff` reads a file that they change.
 
 ## Layout of the repository
 
@@ -76,7 +88,7 @@ Open:
 | `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/settings.tcl` |
-| `scripts/` | CI, content stamps, floorplan check, the own sign-off scripts and the placement tile density script |
+| `scripts/` | CI, content stamps, floorplan check, the own sign-off scripts, the placement tile density script and the generators of the documents' tables (pins, model figures, placed area, SRAM tie cells, worst paths) |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `views/` | the small hand-off views of the signed-off block (LEF, Liberty at both corners, SDC of both modes), written by `make views` |
@@ -87,6 +99,7 @@ Open:
 
 The project needs the installed sign-off command `signoff` (version 1.6d was used), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, SymbiYosys with Yosys-SMTBMC and Yices for `make formal`, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 Every stage runs at a fixed thread count (`THREADS`, 8 by default), because the placer and router repeat exactly only at the same count.
+Clean makes of commits c706e12, 499d98c, 3471f38 and d8c3107 at 8 threads gave byte-identical placed databases, the last three identical tree and routed databases too, and that of d8c3107 an ECO database identical to a run of its ECO stage on the routed database of 499d98c; the detailed placement of sign-off 03, from the same inputs as c706e12's, came out with 16 um more wire, for a cause not found.
 
 ## Commands
 
@@ -101,6 +114,7 @@ Every stage runs at a fixed thread count (`THREADS`, 8 by default), because the 
 | `make latency-check` | timing simulation of the final netlist with SDF at both corners, 12 cycles for every pair |
 | `make formal` | equivalence proofs, against the design, of the four mutants that survive the bench, with the deliberate fault each proof must refuse |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, clock insertion, skew and slew, utilisation and TopMetal2 |
+| `make pin-table model-table RUN=NAME`, `make placed-area STAGE=6_final`, `make sram-ties` | the integration notes' pin table and model figures from the views, and the placed area by group and the SRAM tie cells from the final database |
 | `python3 -m unittest discover -s model` | the reference model's unit tests |
 
 `build/` is a working folder that the flow fills.
