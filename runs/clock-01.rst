@@ -116,6 +116,10 @@ Routed and extracted
      - 1.967 to 2.271
      - 2.072
      - 0.304
+   * - sign-off 05 (release 1.0, the ECO's second round added), final
+     - 1.967 to 2.271
+     - 2.072
+     - 0.304
 
 At the fast corner the skew went from 0.195 to 0.147 ns, and ``clk_ring``, whose tree was not changed, went from 0.180 to 0.200 ns (slow) and from 0.069 to 0.082 ns (fast).
 The estimate at the tree stage held the sinks within 0.146 ns; the routed wires widen that to about 0.28 ns, and the spread is then in the bulk (the 1st to 99th percentile is 0.26 ns of the 0.28), not in a few sinks.
