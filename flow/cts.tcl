@@ -33,9 +33,9 @@ repair_setup $place_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 check_supplies
 
-write_db $build/4_cts.odb
+save_stage 4_cts

@@ -104,11 +104,11 @@ source flow/repair.tcl
 repair_setup $place_setup_margin
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # cells added since the grid take their supplies
 global_connect
 check_supplies
 
-write_db $build/3_place.odb
+save_stage 3_place

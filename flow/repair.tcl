@@ -29,3 +29,91 @@ proc repair_setup {margin} {
     repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering
   }
 }
+
+# cells flipped about their vertical axis where that shortens their nets, in place of optimize_mirroring,
+# whose choices follow the order of its objects in memory: the same database gave two placements 16 um of
+# wire apart with only the size of the environment changed. Cells go in name order, each net counts its
+# pins' x extent, and nets of more than mirror_max_pins pins are left out
+proc mirror_cells {} {
+  set block [ord::get_db_block]
+  set pins [dict create]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in $::fill_cells || [$inst isFixed]} continue
+    lappend cells [list [$inst getName] $inst]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$count < 2 || $count > $::mirror_max_pins} continue
+    set xs {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [list [[$iterm getInst] getName] $x]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend xs [list "" $x]
+    }
+    dict set pins [$net getName] $xs
+  }
+
+  set flipped 0
+  set gained 0
+  foreach cell [lsort -index 0 $cells] {
+    lassign $cell name inst
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    set axis [expr {$left + [$box xMax]}]
+    set delta 0
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $pins [$net getName]]} continue
+      dict set nets [$net getName] 1
+    }
+    dict for {net _} $nets {
+      set low {}
+      set high {}
+      set own {}
+      foreach pin [dict get $pins $net] {
+        lassign $pin owner x
+        if {$owner eq $name} {
+          lappend own $x
+        } else {
+          if {$low eq "" || $x < $low} { set low $x }
+          if {$high eq "" || $x > $high} { set high $x }
+        }
+      }
+      if {$low eq ""} continue
+      set now [expr {[tcl::mathfunc::max $high {*}$own] - [tcl::mathfunc::min $low {*}$own]}]
+      set mirrored {}
+      foreach x $own {
+        lappend mirrored [expr {$axis - $x}]
+      }
+      set then [expr {[tcl::mathfunc::max $high {*}$mirrored] - [tcl::mathfunc::min $low {*}$mirrored]}]
+      incr delta [expr {$then - $now}]
+    }
+    if {$delta >= 0} continue
+
+    # the flip keeps the origin, so the cell goes back onto its own sites
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setLocation $left $bottom
+    incr flipped
+    incr gained [expr {-$delta}]
+    dict for {net _} $nets {
+      set moved {}
+      foreach pin [dict get $pins $net] {
+        lassign $pin owner x
+        if {$owner eq $name} {
+          set x [expr {$axis - $x}]
+        }
+        lappend moved [list $owner $x]
+      }
+      dict set pins $net $moved
+    }
+  }
+  puts "mirror_cells: $flipped cells flipped, [format %.1f [expr {$gained / double([$block getDbUnitsPerMicron])}]] um of net extent saved"
+}
