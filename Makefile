@@ -91,8 +91,12 @@ check-floorplan: $(BUILD)/3_place.odb
 ci:
 	scripts/ci
 
-# the whole sign-off and the own checks, from the sources to GDS; the own checks run whatever the verdict
+# the whole sign-off and the own checks, from the sources to GDS; the own checks run whatever the verdict.
+# The stage digests name the first stage at which this build leaves the database of the committed views,
+# which [[rebuilt]] then fails
 signoff: final views check-views-refuses latency-check
+	scripts/machine > $(BUILD)/reports/machine.txt
+	-scripts/stage_digests $(BUILD) $(STAGES) --out $(BUILD)/reports/digests.tsv --against views/$(DESIGN).digests.tsv
 	signoff run signoff/$(DESIGN).toml --record; status=$$?; $(MAKE) own-checks && exit $$status
 
 clean:

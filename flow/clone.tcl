@@ -230,4 +230,4 @@ foreach register $registers {
 close $record
 puts "cloned registers: $cloned of [llength $registers], $copies copies, [llength $buffers] placer buffers removed"
 
-write_db $build/3_2_clone.odb
+save_stage 3_2_clone

@@ -99,6 +99,7 @@ proc extract {round} {
   set database $::build/5_1_eco.$round.odb
   set spef $::build/5_1_eco.$round
   write_db $database
+  write_digest 5_1_eco 5_1_eco.$round $database
   exec env DB=$database SPEF=$spef openroad -exit -no_init flow/extract.tcl > $::build/logs/5_1_eco.$round.extract.log 2>@1
   foreach corner $::corner_names {
     read_spef -corner $corner ${spef}_$corner.spef
@@ -292,4 +293,4 @@ check_placement
 global_connect
 check_supplies
 
-write_db $build/5_1_eco.odb
+save_stage 5_1_eco

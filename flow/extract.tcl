@@ -10,6 +10,10 @@ write_spef $::env(SPEF).spef
 set nominal [open $::env(SPEF).spef]
 set text [read $nominal]
 close $nominal
+# the writer's date goes, so that two extractions of one database give the same file
+if {![regsub {\*DATE "[^"]*"} $text {*DATE "not recorded"} text]} {
+  error "no date line in $::env(SPEF).spef"
+}
 foreach corner {slow typ fast} {
   if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $wire_cap_scale($corner) PF" scaled]} {
     error "no capacitance unit in $::env(SPEF).spef"

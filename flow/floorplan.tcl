@@ -35,4 +35,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
-write_db $build/2_1_floorplan.odb
+save_stage 2_1_floorplan

@@ -50,5 +50,8 @@ for cell in final.each_cell():
 if errors:
     sys.exit(1)
 
-final.write(os.environ["GDS"])
+# no timestamps, so that two streams of one DEF give the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+final.write(os.environ["GDS"], save)
 print("gds: %d cells written to %s" % (final.cells(), os.environ["GDS"]))

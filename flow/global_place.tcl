@@ -18,4 +18,4 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-write_db $build/3_1_global.odb
+save_stage 3_1_global

@@ -72,4 +72,4 @@ foreach row {north south} {
   $pocket setMaxDensity 50
 }
 
-write_db $build/2_2_macros.odb
+save_stage 2_2_macros

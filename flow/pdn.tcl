@@ -31,4 +31,4 @@ add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 pdngen
 check_supplies
 
-write_db $build/2_4_grid.odb
+save_stage 2_4_grid

@@ -85,4 +85,4 @@ set_io_pin_constraint -group -order -pin_names [pin_names [dict get $pin_sides s
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-write_db $build/2_3_pins.odb
+save_stage 2_3_pins

@@ -10,19 +10,22 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/5_route.congestion.rpt -resistance_aware -verbose
+digest_step 5_route global_route
 
 # antennas, by diodes beside the gates
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
 check_placement
 global_connect
+digest_step 5_route antennas
 
 # plain fill before detailed routing, no decap because it breaks M1.b
 filler_placement $fill_cells
 check_placement
 global_connect
 check_supplies
+digest_step 5_route fill
 
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 check_antennas -report_file $reports/5_route.antenna.txt
 
-write_db $build/5_route.odb
+save_stage 5_route

@@ -22,4 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "scan flops: $replaced"
 
-write_db $build/1_scan.odb
+save_stage 1_scan

@@ -155,4 +155,4 @@ close $report
 source flow/timing.tcl
 buffer_ports -inputs -outputs
 
-write_db $build/3_3_chains.odb
+save_stage 3_3_chains

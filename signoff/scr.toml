@@ -154,3 +154,13 @@ built = "build/scr/views/scr_*.lib"
 [[rebuilt]]
 committed = "views/scr_*.sdc"
 built = "build/scr/views/scr_*.sdc"
+
+# the manifest of the hand-off set and the stage digests of its database, so that a build hands out the
+# committed views only where it has rebuilt that database byte for byte
+[[rebuilt]]
+committed = "views/scr.sha256"
+built = "build/scr/views/scr.sha256"
+
+[[rebuilt]]
+committed = "views/scr.digests.tsv"
+built = "build/scr/views/scr.digests.tsv"

@@ -1,0 +1,1 @@
+stand-in for an abstract written from an earlier database
