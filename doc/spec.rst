@@ -1137,3 +1137,46 @@ The ECO stage repairs on those parasitics, routes what it changed and extracts a
 
 The 1.7 ns of the input path are needed for the wire from the pins, so no logic sits ahead of the input flops.
 A rotator stage of three iterations at about 1.75 ns each fits the 5.85 ns stage.
+
+
+Hand-off and release
+====================
+
+The hand-off set of one build is written by ``make views`` into ``build/scr/views``, every file from the final database ``build/scr/6_final.odb`` of that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``scr.gds``
+     - layout, with the kit's cell and SRAM layouts merged
+   * - ``scr.v``
+     - final netlist, without fill cells
+   * - ``scr_slow.spef``, ``scr_typ.spef``, ``scr_fast.spef``
+     - extracted parasitics, with the capacitance scaled for each corner as sign-off scales it
+   * - ``scr.lef``
+     - abstract
+   * - ``scr_slow.lib``, ``scr_fast.lib``
+     - timing models, each written in a session of its own corner
+   * - ``scr_func.sdc``, ``scr_shift.sdc``
+     - constraints of both modes
+   * - ``scr.sha256``
+     - manifest: the SHA-256 of the final database and of each file above
+   * - ``scr.digests.tsv``
+     - stage digests: the SHA-256 and the main figures (cells, cell area, fill, nets, vias and routed wire by layer) of the database of every stage and of the steps inside routing and the ECO stage
+
+The manifest is written by ``scripts/handoff_manifest``, which refuses a view whose content stamp names another database, a GDS that was not streamed from it, or parasitics other than those that the final stage wrote with it.
+No file of the set carries a date, so that two builds of one database give the same bytes: the GDS is written without timestamps and the parasitics' date line reads ``not recorded``.
+
+The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``le_rd_addr[0]_reg`` for ``clk`` and ``u_ring.segment[26]_reg`` for ``clk_ring``, the registers nearest the mean clock arrival in the build of release 1.0.1.
+The constraints themselves take the register nearest the mean arrival of the build at hand, and the view checks hold every port's slack under an SDC view within 5 ps of its slack under the constraints at both corners, so a build in which a named register has drifted from the mean fails ``make views`` (a register 0.128 ns off the mean failed it with 308 misses), and a new layout needs the registers named again.
+
+A release commits the LEF, Liberty and SDC views, the manifest and the stage digests of the build that it hands out, and ``[[rebuilt]]`` holds each of them equal to the one that ``make signoff`` has just built: the Liberty figures within 1% or 0.5 ps, and every other file byte for byte.
+A build thus hands out the released set only where it has rebuilt the released database byte for byte, GDS, netlist and parasitics included.
+A build whose database differs fails sign-off, and ``make signoff`` prints the first stage or step whose digest differs from the release's record.
+Its own views then describe its own database and are consistent with it, but they are not the release.
+
+The flow repeats a build byte for byte where the inputs, the tools and the thread count are the same.
+No step reads the clock, and detailed placement flips cells about their vertical axis by its own pass (``mirror_cells``, in instance-name order), because the placer's ``optimize_mirroring`` chose differently when only the size of the process environment changed.

@@ -121,9 +121,3 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # than they give and the fast corner at 12% less
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 array set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
-
-# hand-off views
-# the SDC views count port budgets from these registers, which lay nearest the mean clock arrival of
-# sign-off 05, in place of whichever register lies nearest in a build, so that the views follow the
-# constraints and not the routing; the view checks hold each within 5 ps of the mean-arrival timing
-set view_reference {clk {sw_data[15]_reg/CLK} clk_ring {u_ring.segment[31]_reg/CLK}}

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/view_settings.tcl
 set mode $::env(MODE)
 read_db $build/6_final.odb
 set sdc constraints/$::env(DESIGN)_$mode.sdc
@@ -17,6 +18,7 @@ set lines [split [read $in] \n]
 close $in
 set replaced 0
 set written {}
+set chosen {}
 foreach line $lines {
   if {[regexp {^(.* -clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{)([^\}]+)(\}\].*)$} $line -> head clock pin tail]} {
     if {![dict exists $view_reference $clock]} {
@@ -24,6 +26,7 @@ foreach line $lines {
     }
     set line $head[dict get $view_reference $clock]$tail
     incr replaced
+    dict set chosen $clock $pin
   } elseif {[string match "*-reference_pin*" $line]} {
     error "unread reference pin in '$line'"
   }
@@ -32,4 +35,7 @@ foreach line $lines {
 set out [open $file w]
 puts -nonewline $out [join $written \n]
 close $out
+dict for {clock pin} $chosen {
+  puts "view_sdc: $clock, the constraints take $pin, the view [dict get $view_reference $clock]"
+}
 puts "view_sdc: $replaced port delays against the registers of view_reference"

@@ -45,8 +45,8 @@ $(eval $(call view,$(DESIGN).lef,view_lef))
 $(eval $(call view,$(DESIGN).v,view_netlist))
 $(eval $(call view,$(DESIGN)_slow.lib,view_lib,CORNER=slow,$(VIEW_LIB)))
 $(eval $(call view,$(DESIGN)_fast.lib,view_lib,CORNER=fast,$(VIEW_LIB)))
-$(eval $(call view,$(DESIGN)_func.sdc,view_sdc,MODE=func,$(VIEW_SPEF) constraints/$(DESIGN)_func.sdc))
-$(eval $(call view,$(DESIGN)_shift.sdc,view_sdc,MODE=shift,$(VIEW_SPEF) constraints/$(DESIGN)_shift.sdc))
+$(eval $(call view,$(DESIGN)_func.sdc,view_sdc,MODE=func,$(VIEW_SPEF) flow/view_settings.tcl constraints/$(DESIGN)_func.sdc))
+$(eval $(call view,$(DESIGN)_shift.sdc,view_sdc,MODE=shift,$(VIEW_SPEF) flow/view_settings.tcl constraints/$(DESIGN)_shift.sdc))
 
 # the layout and the parasitics of each corner that sign-off times, as the flow wrote them
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds | $(VIEWS)
