@@ -10,6 +10,7 @@ The fix column gives the rule as it stands in the Malachite-SCR specification.
 The last two columns name the test or run that covers the fix and what that run showed.
 Bench runs are named by their case file in ``tests/cases``.
 Sign-off 05 (release 1.0) ran every bench case on the RTL of commit 3ae13b2 (bench) and on the synthesized and final netlists from four initial states (gatesim), and all of them passed.
+The statuses below name sign-off 05; sign-off 06 (release 1.0.1, the same RTL laid out again with the flow's own cell flips) ran the same bench and gatesim cases, and all of them passed, with setup met by 0.110 ns at the slow corner and hold by 0.050 ns at the fast corner, its worst hold path again an SRAM data input.
 
 .. list-table::
    :header-rows: 1

@@ -920,9 +920,9 @@ Synthesis maps every adder as a Kogge-Stone prefix tree and every multiplier wit
 The combinational cells of the final database average 9.5 um2, close to the plan's 10 um2, so the area follows the count.
 
 The flow then adds cells for ties, repair, hold and the clock trees, and replaces every flop with a scan flop.
-The split below is taken from the final database of sign-off 05 (release 1.0) by instance name and master (``make placed-area STAGE=6_final``, ``scripts/placed_area.tcl``).
+The split below is taken from the final database of sign-off 06 (release 1.0.1) by instance name and master (``make placed-area STAGE=6_final``, ``scripts/placed_area.tcl``).
 
-.. list-table:: Placed area (final database of sign-off 05)
+.. list-table:: Placed area (final database of sign-off 06)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -932,7 +932,7 @@ The split below is taken from the final database of sign-off 05 (release 1.0) by
      - Core share
    * - logic (combinational cells from synthesis)
      - 44,170
-     - 418,464
+     - 418,482
      - 19.9%
    * - scan flops, with 16 register clones
      - 4,584
@@ -947,12 +947,12 @@ The split below is taken from the final database of sign-off 05 (release 1.0) by
      - 8,187
      - 0.4%
    * - repair buffers (design and setup repair)
-     - 7,405
-     - 59,781
-     - 2.8%
+     - 7,412
+     - 59,848
+     - 2.9%
    * - hold cells
-     - 160
-     - 2,613
+     - 144
+     - 2,351
      - 0.1%
    * - scan enable tree buffers
      - 659
@@ -963,21 +963,21 @@ The split below is taken from the final database of sign-off 05 (release 1.0) by
      - 1,858
      - 0.1%
    * - clock tree buffers and dummy loads
-     - 1,844
-     - 35,319
-     - 1.7%
+     - 1,696
+     - 33,911
+     - 1.6%
    * - antenna diodes
-     - 87
-     - 474
+     - 103
+     - 561
      - 0.0%
    * - tap cells
      - 0
      - 0
      - 0.0%
    * - standard cells
-     - 60,187
-     - 825,006
-     - 39.3%
+     - 60,046
+     - 823,509
+     - 39.2%
    * - SRAMs
      - 4
      - 385,067
@@ -985,7 +985,7 @@ The split below is taken from the final database of sign-off 05 (release 1.0) by
 
 The flow places no tap cells.
 The synthesized logic keeps its area through the flow (418,070 um2 of combinational cells after synthesis), and the scan flops add 66,305 um2 over the plain ones.
-The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output buffers, clock tree and antenna diodes) take 114,762 um2, 14% of the standard-cell area, and the utilization of the core is 57.7% with the SRAMs.
+The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output buffers, clock tree and antenna diodes) take 113,246 um2, 14% of the standard-cell area, and the utilization of the core is 57.6% with the SRAMs.
 
 .. list-table:: Outline at RTL freeze (commit 3ae13b2, run of placement 04)
    :header-rows: 1
@@ -1178,5 +1178,5 @@ A build thus hands out the released set only where it has rebuilt the released d
 A build whose database differs fails sign-off, and ``make signoff`` prints the first stage or step whose digest differs from the release's record.
 Its own views then describe its own database and are consistent with it, but they are not the release.
 
-The flow repeats a build byte for byte where the inputs, the tools and the thread count are the same.
+The flow repeats a build byte for byte where the inputs and the tools are the same; another thread count, clone path, environment or glibc code path changed no stage in the builds that were compared.
 No step reads the clock, and detailed placement flips cells about their vertical axis by its own pass (``mirror_cells``, in instance-name order), because the placer's ``optimize_mirroring`` chose differently when only the size of the process environment changed.

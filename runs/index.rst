@@ -219,6 +219,27 @@ A dash marks a figure that the run does not give.
      - 0
      - 825,006
      - signoff-05
+   * - repeat 01
+     - d8c3107, 968b7f3
+     - route stage of release 1.0 from its tree database, placement stages and whole builds under other conditions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - repeat-01
+   * - sign-off 06 (release 1.0.1)
+     - 28156c5
+     - whole sign-off, with ECO: SIGNOFF PASS, and SIGNOFF PASS with --release
+     - +0.008 (extracted, before the ECO); +0.110 after two rounds
+     - 0
+     - -0.054 (fast, before the ECO); +0.050 after two rounds
+     - 0
+     - 0
+     - 823,509
+     - signoff-06, repeat-01
 
 Two records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database) and latency-01 (the timing simulation of the same database).
 Sign-off 03's own views and latency check are in signoff-03, and those of sign-off 05 in signoff-05.
+Every run was made on a machine of the project's kind (AMD EPYC, 15 cores, 47 GiB, Debian 13); from sign-off 06 on, ``make signoff`` records the machine in ``build/scr/reports/machine.txt`` and its run record quotes it.

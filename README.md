@@ -7,41 +7,48 @@ It is hardened as one flat IHP SG13G2 block, `scr`, at 140 MHz, with four two-po
 
 ![Routed layout](runs/route.png)
 
-The picture is the final block of sign-off 05, the run of release 1.0: the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included.
+The picture is the final block of sign-off 06, the run of release 1.0.1: the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included.
 The placement by unit of the same run is in runs/place-units.png.
 
 ## Targets and results
 
-Figures come from sign-off 05 (runs/signoff-05.rst), the `make signoff` of a clean clone of commit d8c3107 with an empty `build/`, on the frozen RTL (commit 3ae13b2), unless the last column names another run.
+Figures come from sign-off 06 (runs/signoff-06.rst), the `make signoff` of a clean clone of commit 28156c5 with an empty `build/` on a machine of the project's kind (AMD EPYC, 15 cores, 47 GiB, Debian 13), on the frozen RTL (commit 3ae13b2), unless the last column names another run.
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, with 5% derates, the specification's uncertainty and scan flops in.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk`, setup | 7.14 ns | met, +0.140 ns at the slow corner, +1.312 ns typical, +1.660 ns fast | sign-off 05 |
-| hold | 50 ps uncertainty, both corners | met, +0.052 ns at the fast corner, +0.124 ns typical, +0.143 ns at the slow corner | sign-off 05 |
-| ring clock `clk_ring` | 50 ns | met | sign-off 05 |
-| scan shift | 40 ns on both clocks, 8 chains | met (setup +1.179 ns, hold +0.054 ns); all 8 chains shift through in the own simulation of the final netlist | sign-off 05, own checks |
-| scan enable tree | within the shift cycle | 2.09 ns from the port to the latest load, against 18.4 ns (flow report) | sign-off 05 (flow report) |
-| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met; port registers within 0.101 ns of the mean clock arrival at the slow corner | sign-off 05 |
-| latency | 12 cycles, fixed | 12 cycles in every bench run on the RTL and on the synthesized and final netlists, and for all 4,862 pairs of the timing simulation of the final netlist at both corners | sign-off 05 (bench, gatesim, latency check) |
-| throughput | 2 bins per cycle | 2.00 | sign-off 05 (bench) |
-| outline | about 1.6:1 at 52%, fixed at RTL freeze | core 1,832.64 x 1,145.34 um (1.600:1) at 52.1%; die 1,872.96 x 1,190.70 um (2,230,133 um2, goal 2,229,000 to 2,231,300) | sign-off 05 (goals) |
-| size | about 49,000 cells (specification, Size) | 48,760 logic cells, 4,568 registers, 60,187 placed cells | sign-off 05 |
+| core clock `clk`, setup | 7.14 ns | met, +0.110 ns at the slow corner, +1.315 ns typical, +1.664 ns fast | sign-off 06 |
+| hold | 50 ps uncertainty, both corners | met, +0.050 ns at the fast corner, +0.126 ns typical, +0.148 ns at the slow corner | sign-off 06 |
+| ring clock `clk_ring` | 50 ns | met | sign-off 06 |
+| scan shift | 40 ns on both clocks, 8 chains | met (setup +1.365 ns, hold +0.055 ns); all 8 chains shift through in the own simulation of the final netlist | sign-off 06, own checks |
+| scan enable tree | within the shift cycle | 1.93 ns from the port to the latest load, against 18.4 ns (flow report) | sign-off 06 (flow report) |
+| input budget `ch_*`, output budget `sw_*` | 4.64 ns, 3.2 ns | met; port registers within 0.064 ns of the mean arrival of `clk` at the slow corner (0.107 ns for `clk_ring`) | sign-off 06 |
+| latency | 12 cycles, fixed | 12 cycles in every bench run on the RTL and on the synthesized and final netlists, and for all 4,862 pairs of the timing simulation of the final netlist at both corners | sign-off 06 (bench, gatesim, latency check) |
+| throughput | 2 bins per cycle | 2.00 | sign-off 06 (bench) |
+| outline | about 1.6:1 at 52%, fixed at RTL freeze | core 1,832.64 x 1,145.34 um (1.600:1) at 52.1%; die 1,872.96 x 1,190.70 um (2,230,133 um2, goal 2,229,000 to 2,231,300) | sign-off 06 (goals) |
+| size | about 49,000 cells (specification, Size) | 48,760 logic cells, 4,568 registers, 60,046 placed cells | sign-off 06 |
 | edges and SRAM pins | inputs west, outputs east, ring and status north, SRAM pins to the core | held by the floorplan check | CI |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 05 (routing), own checks |
-| static IR drop | 3% per rail | 0.124% (1.48 mV) | sign-off 05 |
-| DRC, LVS | no marker | clean | sign-off 05 |
-| antennas, electrical | none | none; every SRAM output under its 64 fF limit, the worst SRAM input slew 0.549 ns against 0.595 ns | sign-off 05 |
-| power | not stated | 54.9 mW on the workload run (typical corner), 13.6 mW of it in the clocks | sign-off 05 |
-| clock insertion and skew (own measurement) | not stated | `clk` 1.967 to 2.271 ns at the slow corner (skew 0.304 ns) and 0.803 to 0.950 ns at the fast corner (skew 0.147 ns); `clk_ring` skew 0.200 and 0.082 ns; clock-path slew 0.281 ns at most, and the SDC sets no limit | own checks on the database of sign-off 05 |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5, nothing on TopMetal2 | sign-off 06 (routing), own checks |
+| static IR drop | 3% per rail | 0.103% (1.23 mV) | sign-off 06 |
+| DRC, LVS | no marker | clean | sign-off 06 |
+| antennas, electrical | none | none; every SRAM output under its 64 fF limit, the worst SRAM input slew 0.549 ns against 0.595 ns | sign-off 06 |
+| power | not stated | 54.7 mW on the workload run (typical corner), 13.4 mW of it in the clocks | sign-off 06 |
+| clock insertion and skew (own measurement) | not stated | `clk` 1.968 to 2.190 ns at the slow corner (skew 0.222 ns) and 0.802 to 0.909 ns at the fast corner (skew 0.107 ns); `clk_ring` skew 0.218 and 0.086 ns; clock-path slew 0.272 ns at most, and the SDC sets no limit | own checks on the database of sign-off 06 |
 
 ## Status
 
-The block `scr` is **signed off at its targets, and released as release 1.0**: `make signoff` in a clean clone of commit d8c3107 with an empty `build/` gave SIGNOFF PASS for the whole `signoff run signoff/scr.toml --record` (29 passed; not applicable: lock, frozen, levels, faults, record), the own checks passed, and `signoff/pending` holds no row.
+The block `scr` is **signed off at its targets, and released as release 1.0.1**: `make signoff` in a clean clone of commit 28156c5 with an empty `build/` and the specification's locked limits beside it gave SIGNOFF PASS for the whole `signoff run signoff/scr.toml --record` (30 passed, the locked limits compared; not applicable: frozen, levels, faults, record), the own checks passed, and `signoff/pending` holds no row.
 `runs/signoff.csv` comes from that run.
 The RTL is frozen at commit 3ae13b2 (specification, section RTL freeze).
 
-What changed since sign-off 03 (runs/clock-01.rst, runs/signoff-04.rst):
+What changed since release 1.0 (runs/repeat-01.rst):
+
+- detailed placement and the tree stage flip cells by the flow's own pass, in instance-name order; the placer's `optimize_mirroring` had chosen differently when only the size of the process environment changed, which made a rebuild elsewhere lay out another block
+- every stage records the content hash and main figures of its database, the hand-off set carries a manifest of its SHA-256, and `[[rebuilt]]` holds the manifest and the stage digests byte for byte, so that a build hands out the released views only where it has rebuilt the released database
+- the SDC views count the port budgets from registers named in `flow/view_settings.tcl`, no longer from whichever register lies nearest the mean arrival in a build; the GDS and the SPEF carry no date
+- with the new flips the layout moved a little: setup +0.110 ns (release 1.0: +0.140 ns), hold +0.050 ns (+0.052 ns), `clk` skew 0.222 ns at the slow corner (0.304 ns), power 54.7 mW (54.9 mW)
+
+What changed between sign-off 03 and release 1.0 (runs/clock-01.rst, runs/signoff-04.rst):
 
 - the SRAMs' clock pins leave the clock net while the tree is built and then hang on a buffer of their own beside each SRAM, fed from the register tree; the tree builder had balanced them with chains of delay buffers and clocked them 0.28 ns after the registers
 - the tree's repeaters stand 200 um apart, and sinks more than 0.12 ns ahead of the 99th percentile take a buffer; `clk` skew fell from 0.492 to 0.304 ns at the slow corner, the mean insertion from 2.585 to 2.072 ns, and the hold buffers at the tree from 273 to 121
@@ -59,24 +66,33 @@ Closed:
 
 - specification, interface specification, integration notes and the review table
 - bit-exact reference model and the generated bench vectors, which step every shift value of each loop and sweep the resets at minimum length over every cycle of both handshakes
-- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 05
+- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 06
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 23 min on the committed proofs; the read enable of `u_hist_le` in functional operation only)
-- the hand-off views are written and checked by `make views`; the small ones in `views/` are those of sign-off 05 and `[[rebuilt]]` holds them equal to the rebuilt ones; the latency check passes on the final netlist at both corners in `make signoff`
-- the cloned coefficient registers of sign-off 05, with their loads and places, are listed in runs/cloned-registers.txt
+- the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; the small views, the manifest and the digests in `views/` are those of sign-off 06, and `[[rebuilt]]` holds them equal to the rebuilt ones; the latency check passes on the final netlist at both corners in `make signoff`
+- the cloned coefficient registers of sign-off 05, with their loads and places, are listed in runs/cloned-registers.txt; the clone stage of sign-off 06 is the same database (`c7432dbd1021b4c4`), and its report equals that file
 
 Open:
 
-- the `clk` skew is 0.304 ns at the slow corner (0.147 ns at the fast corner), above the 0.25 ns that closure aimed at: the tree stage holds the sinks within 0.15 ns on estimated wires, and routing widens the bulk of the spread to about 0.28 ns; balancing the leaves again on the extracted wires was not tried
+- the `clk` skew is 0.222 ns at the slow corner in sign-off 06, within the 0.25 ns that closure aimed at, but through a changed placement and not a fix: release 1.0's layout had 0.304 ns, the tree stage holds the sinks within 0.15 ns on estimated wires only, and balancing the leaves again on the extracted wires was not tried
 - the adders still come out of ABC as ripple carry; a synthesis that splits them out (runs/synth-01.rst) gained the loop unit up to 1.7 ns but no lane path, and is not in the flow
-- the flow report's `scan_controls` group reads -0.014 ns at the core period (`scan_mode` to a clone's reset pin through the test bypass); sign-off times that path in `shift` mode only, where it meets
+- the flow report's `scan_controls` group (`scan_mode` to a clone's reset pin through the test bypass, timed at the core period) read -0.014 ns in release 1.0 and +0.211 ns in sign-off 06; sign-off times that path in `shift` mode only, where it meets, and nothing in the flow holds it
+
+## Release 1.0.1
+
+Release 1.0.1 of `scr` is commit 28156c5, with the RTL, outline, budgets and targets of release 1.0.
+It hands out the views of one final database, whose SHA-256 and that of every view (GDS, netlist, SPEF at three corners, LEF, Liberty at both corners, SDC of both modes) are in `views/scr.sha256` (final database `0944d23a090a07cc`), with the stage digests of its build in `views/scr.digests.tsv` (specification, Hand-off and release).
+Its `make -j2 THREADS=8 signoff` in a clean clone with an empty `build/` and the locked limits beside it (sign-off 06, runs/signoff-06.rst) gave SIGNOFF PASS with every own check passing, the small views, the manifest and the stage digests rebuilt byte for byte equal to those in `views/`, and it wrote the `runs/signoff.csv` that is now committed.
+`signoff run signoff/scr.toml --release` on that build, run once after the make had recorded its figures, gave SIGNOFF PASS (31 passed, the locked limits compared; not applicable: frozen, levels, faults); at the release bars sign-off does not run the kit's extra DRC rules or a density check, and the make's own sign-off ran the extra rules and they passed.
+A second clean build of the same commit, at another path, at 4 threads, with 4,000 more characters of environment and glibc's FMA and AVX2 code paths masked, gave the same stage digests and the same manifest, GDS, netlist and parasitics included (runs/repeat-01.rst).
+The commits after the release commit change records and documents only; no stage and no step of `make signoff` reads a file that they change.
 
 ## Release 1.0
 
-Release 1.0 of `scr` is commit d8c3107.
-Its `make -j2 THREADS=8 signoff` in a clean clone with an empty `build/` (sign-off 05, runs/signoff-05.rst) gave SIGNOFF PASS with every own check passing, the hand-off views rebuilt byte for byte equal to those in `views/`, and it wrote the `runs/signoff.csv` that is now committed.
-`signoff run signoff/scr.toml --release` on that build gave SIGNOFF PASS (30 passed; not applicable: lock, frozen, levels, faults) once `runs/signoff.csv` held that run's figures; a first release run, started before the make had recorded them, failed only on `record` (9,420 excepted endpoints against sign-off 03's 9,418).
-At the release bars sign-off does not run the kit's extra DRC rules or a density check; the make's own sign-off ran the extra rules and they passed.
-The commits after the release commit change records, documents and the scripts that write the documents' tables (`scripts/model_table.py`, `scripts/placed_area.tcl`, `scripts/worst_paths.py`); no stage and no step of `make signoff` reads a file that they change.
+Release 1.0 is commit d8c3107 (sign-off 05, runs/signoff-05.rst), whose `make signoff` and release run passed on the machine that built it.
+A clean build of that commit on a second machine of the project's kind gave SIGNOFF FAIL on `rebuilt` alone: it matched sign-off 05's figures through the clock tree, but from routing on its databases differed, and so did its Liberty views (202 entries at the slow corner and 159 at the fast one beyond the 1% bar) and the register that its SDC views named.
+The cause found since (runs/repeat-01.rst) is the placer's `optimize_mirroring`, whose flips followed the size of the process environment: two placements of one database came out 16 um of wire apart, and everything after them differed. The cause lies inside OpenROAD, in the order of the placer's objects in memory, and no option of the command removes it, so the flow no longer calls it; the route stage itself repeated under every condition tried.
+Release 1.0 recorded no stage hash, so its second build can't be compared stage by stage, and its committed views describe sign-off 05's database only; a rebuild of release 1.0 elsewhere can hand out a GDS, netlist and parasitics that those views do not describe.
+Release 1.0.1 replaces it.
 
 ## Layout of the repository
 
@@ -85,21 +101,38 @@ The commits after the release commit change records, documents and the scripts t
 | `rtl/` | SystemVerilog RTL, one module per file, top `scr` |
 | `tb/` | self-checking testbench, scan shift and four-state reset benches |
 | `model/` | bit-exact Python reference model, its unit tests and the vector generator |
-| `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks |
+| `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks and of the hand-off manifest |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/settings.tcl` |
-| `scripts/` | CI, content stamps, floorplan check, the own sign-off scripts, the placement tile density script and the generators of the documents' tables (pins, model figures, placed area, SRAM tie cells, worst paths) |
+| `scripts/` | CI, content stamps, stage digests, the hand-off manifest, the machine record, floorplan check, the own sign-off scripts, the placement tile density script and the generators of the documents' tables (pins, model figures, placed area, SRAM tie cells, worst paths) |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface specification, integration notes and review table |
-| `views/` | the small hand-off views of the signed-off block (LEF, Liberty at both corners, SDC of both modes), written by `make views` |
+| `views/` | the small hand-off views of the released block (LEF, Liberty at both corners, SDC of both modes), the manifest of the whole hand-off set and the stage digests of its database, written by `make views` |
 | `formal/` | equivalence proofs of the mutants that change no port |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (version 1.6d was used), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, SymbiYosys with Yosys-SMTBMC and Yices for `make formal`, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
-Every stage runs at a fixed thread count (`THREADS`, 8 by default), because the placer and router repeat exactly only at the same count.
-Clean makes of commits c706e12, 499d98c, 3471f38 and d8c3107 at 8 threads gave byte-identical placed databases, the last three identical tree and routed databases too, and that of d8c3107 an ECO database identical to a run of its ECO stage on the routed database of 499d98c; the detailed placement of sign-off 03, from the same inputs as c706e12's, came out with 16 um more wire, for a cause not found.
+The flow pins its thread count (`THREADS`, 8 by default); since the placer's mirroring was replaced, no stage has been seen to depend on it (Repeatability, below).
+
+## Repeatability
+
+A build repeats byte for byte where the inputs and the tools are the same.
+Every stage writes the SHA-256 and the main figures of its database, and of the steps inside routing and the ECO stage, into `build/scr/digests`, and `make views` collects them in flow order into `scr.digests.tsv`, so that two builds can be compared stage by stage; `make signoff` names the first stage at which a build leaves the committed record.
+
+What was tried (runs/repeat-01.rst), on machines of the project's kind (AMD EPYC family 25 model 1, FMA and AVX2 without AVX-512, 15 cores, 47 GiB, Debian 13, glibc 2.41, OpenROAD 26Q2):
+
+| Condition | Stages | Result |
+|---|---|---|
+| release 1.0's route stage from sign-off 05's tree database, at 8 and at 4 threads, and with glibc's FMA and AVX2 code paths masked | global route, antennas, fill, detailed route | equal to sign-off 05's routed database (`cdf7e19c131662cb`) |
+| release 1.0's detailed placement from one scan-stitched database (`977bf1041bf65d14`), with the environment, the thread count or the Tcl code before the stage changed | `3_place` | two results, 16 um of wire apart (`7bd7abad6fb9de20` and `13abb5634be0e8b2`), from the placer's `optimize_mirroring`; without it one result in every case |
+| the 1.0.1 flow at another clone path, with 4,000 more characters of environment and glibc's FMA and AVX2 code paths masked | every stage, and the views | every stage equal; GDS, netlist, SPEF, LEF and Liberty byte for byte equal |
+| the 1.0.1 flow at 4 threads | to the tree | every stage equal |
+| the 1.0.1 flow under `.ci/run` with an empty home folder | to placement | every stage equal |
+| release 1.0.1 (28156c5): sign-off 06 at 8 threads, and a second clean build at 4 threads, at another clone path, with 4,000 more characters of environment and glibc's FMA and AVX2 code paths masked | every stage and step, and the hand-off set | every stage equal to `views/scr.digests.tsv`, final database `0944d23a090a07cc`, manifest `views/scr.sha256` equal |
+
+Not tried: another CPU model (with AVX-512, or without FMA), another kernel, or other tool builds. The placer's mirroring was the only step seen to follow the process's memory layout, and the flow no longer uses it; other steps were seen to repeat under the conditions above, which does not show that none of them can follow it.
 
 ## Commands
 
@@ -109,8 +142,9 @@ Clean makes of commits c706e12, 499d98c, 3471f38 and d8c3107 at 8 threads gave b
 | `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check, with its deliberate fault |
 | `make place report` | synthesis to placement, with the placed timing report and picture |
 | `make final` | every stage to the routed, extracted database and the GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF of the slow, typical and fast corners, SDC of both modes) in `build/scr/views`, each checked |
-| `make signoff` | `make final views`, the views' deliberate faults, the latency check, the whole `signoff run signoff/scr.toml --record`, then `make own-checks` |
+| `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF of the slow, typical and fast corners, SDC of both modes) in `build/scr/views`, each checked, with the manifest `scr.sha256` and the stage digests `scr.digests.tsv` |
+| `make digests` | the stage digests alone, `scripts/stage_digests build/scr STAGES --out FILE --against RECORD` to compare two builds |
+| `make signoff` | `make final views`, the views' deliberate faults, the latency check, the machine's kind (`build/scr/reports/machine.txt`), the stage digests against `views/scr.digests.tsv`, the whole `signoff run signoff/scr.toml --record`, then `make own-checks` |
 | `make latency-check` | timing simulation of the final netlist with SDF at both corners, 12 cycles for every pair |
 | `make formal` | equivalence proofs, against the design, of the four mutants that survive the bench, with the deliberate fault each proof must refuse |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, clock insertion, skew and slew, utilisation and TopMetal2 |
