@@ -33,8 +33,8 @@ $(BUILD)/logs:
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(YOSYS) -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
 	@grep -h "Chip area" $(BUILD)/reports/synth_stat.txt $(BUILD)/reports/synth_stat_unbuffered.txt
-$(BUILD)/1_synth.stamp: flow/synth.tcl flow/abc.script flow/settings.tcl $(RTL_FILES) FORCE | $(BUILD)/logs
-	@scripts/stamp $@ flow/synth.tcl flow/abc.script flow/settings.tcl $(RTL_FILES)
+$(BUILD)/1_synth.stamp: flow/synth.tcl flow/abc.script flow/clock_gate.v flow/settings.tcl $(RTL_FILES) FORCE | $(BUILD)/logs
+	@scripts/stamp $@ flow/synth.tcl flow/abc.script flow/clock_gate.v flow/settings.tcl $(RTL_FILES)
 
 $(eval $(call stage,1_scan,scan,1_synth.v))
 $(eval $(call stage,2_1_floorplan,floorplan,1_scan.odb))
@@ -70,6 +70,26 @@ $(eval $(call report,3_place))
 $(eval $(call report,4_cts))
 $(eval $(call report,6_final))
 
+# workload activity of the synthesized netlist, and the power of a stage at the typical corner with it
+ACTIVITY_INPUTS = $(BUILD)/1_synth.v scripts/workload_activity tb/scr_tb.sv tb/sg13g2_slgcp_1.sv tests/cases/workload.vec design.json
+$(BUILD)/activity/1_synth.saif: $(BUILD)/activity/1_synth.stamp
+	scripts/workload_activity $(BUILD)/1_synth.v $@ > $(BUILD)/logs/activity.log 2>&1 || { tail -30 $(BUILD)/logs/activity.log; exit 1; }
+	@tail -1 $(BUILD)/logs/activity.log
+$(BUILD)/activity/1_synth.stamp: $(ACTIVITY_INPUTS) FORCE | $(BUILD)/logs
+	@mkdir -p $(BUILD)/activity
+	@scripts/stamp $@ $(ACTIVITY_INPUTS)
+
+define power
+$(BUILD)/reports/$(1).power.txt: $(BUILD)/$(1).power.stamp
+	DB=$(BUILD)/$(1).odb SPEF=$(2) ACTIVITY=$(BUILD)/activity/1_synth.saif $(OPENROAD) flow/power.tcl > $(BUILD)/logs/$(1).power.log 2>&1 || { tail -30 $(BUILD)/logs/$(1).power.log; exit 1; }
+	@grep "^power:" $(BUILD)/logs/$(1).power.log | tee $$@
+$(BUILD)/$(1).power.stamp: $(BUILD)/$(1).odb $(2) $(BUILD)/activity/1_synth.saif flow/power.tcl $(FLOW) constraints/scr_func.sdc FORCE
+	@scripts/stamp $$@ $(BUILD)/$(1).odb $(2) $(BUILD)/activity/1_synth.saif flow/power.tcl $(FLOW) constraints/scr_func.sdc
+endef
+$(eval $(call power,3_place,))
+$(eval $(call power,4_cts,))
+$(eval $(call power,6_final,$(BUILD)/6_final_typ.spef))
+
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_scan.odb
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -77,10 +97,10 @@ macros: $(BUILD)/2_2_macros.odb
 pins: $(BUILD)/2_3_pins.odb
 grid: $(BUILD)/2_4_grid.odb
 place: $(BUILD)/3_place.odb
-report: $(BUILD)/reports/3_place.summary.txt
-cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts.summary.txt
+report: $(BUILD)/reports/3_place.summary.txt $(BUILD)/reports/3_place.power.txt
+cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts.summary.txt $(BUILD)/reports/4_cts.power.txt
 route: $(BUILD)/5_route.odb
-final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.summary.txt
+final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.summary.txt $(BUILD)/reports/6_final.power.txt
 gds: $(BUILD)/6_final.gds
 
 # floorplan and scan targets on the placed design and on a settings file

@@ -10,7 +10,8 @@ set memory_clocks [detach_memory_clocks]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter \
-  -distance_between_buffers $tree_buffer_distance -repair_clock_nets
+  -distance_between_buffers $tree_buffer_distance -sink_clustering_buffer $tree_cluster_buffer \
+  -dont_use_dummy_load -repair_clock_nets
 attach_memory_clocks $memory_clocks clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -30,6 +31,9 @@ estimate_parasitics -placement
 repair_design
 source flow/repair.tcl
 repair_setup $place_setup_margin
+if {[delay_endpoints $skew_setup_margin $skew_reserve]} {
+  repair_setup $place_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -1,7 +1,7 @@
 source flow/open.tcl
 read_db $build/1_scan.odb
 
-# core from the netlist's area, at the starting utilisation
+# the outline was fixed at RTL freeze, from the netlist's area at the starting utilisation
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -13,12 +13,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
-
-set site_width 0.48
-set row_height 3.78
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f%%" \

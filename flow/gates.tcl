@@ -25,16 +25,19 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# the tree builder expects more delay below a clock gate than the gated branch has, so the correlator's
-# and the loop unit's registers ran 0.2 to 0.35 ns ahead of the others at sign-off, and their gates' clock
-# pins so early that the enables missed the gating check; each gate's clock pin takes buffers until the
-# mean arrival of its registers meets that of the ungated sinks of its clock. With estimate set, the
-# wires are estimated again after each buffer; on extracted wires, which cannot be estimated, the count
-# comes from the step of one buffer
+# the tree builder balances the gated branches against the ungated sinks only coarsely: in sign-off 03
+# the correlator's and the loop unit's registers ran 0.2 to 0.35 ns ahead of the others and their gates'
+# clock pins so early that the enables missed the gating check, and with the gates that synthesis adds,
+# other branches ran 0.25 ns late. Each gate's clock pin moves up the tree, one buffer at a time, while
+# the mean arrival of its registers lies after that of the ungated sinks and the net above has room under
+# the fanout limit, and then takes buffers while it lies ahead. With estimate set, the wires are
+# estimated again after each step; on extracted wires, which cannot be estimated, the gate only takes
+# buffers, and their count comes from the step of one buffer
 proc balance_gates {clock estimate} {
+  set block [ord::get_db_block]
   set gates {}
   set plain {}
-  foreach iterm [tree_sinks [[ord::get_db_block] findNet $clock]] {
+  foreach iterm [tree_sinks [$block findNet $clock]] {
     if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
       lappend gates [$iterm getInst]
     } else {
@@ -44,11 +47,36 @@ proc balance_gates {clock estimate} {
   set target [mean_arrival $plain]
   puts [format "gates: %s, %d ungated sinks at %.3f ns on average" $clock [llength $plain] $target]
   set added 0
+  set raised 0
   foreach gate $gates {
     set name [$gate getName]
     set registers [tree_sinks [[$gate findITerm GCLK] getNet]]
     set start [mean_arrival $registers]
     set step $::gate_buffer_step
+    set up 0
+    while {$estimate && $up < 4 && [mean_arrival $registers] - $target > $step / 2} {
+      set pin [$gate findITerm CLK]
+      set driver NULL
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set above [[$driver findITerm A] getNet]
+      if {[net_loads $above] >= $::tree_cluster_size} break
+      set below [$pin getNet]
+      $pin disconnect
+      $pin connect $above
+      if {[net_loads $below] == 0} {
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $below
+      }
+      estimate_parasitics -placement
+      incr up
+    }
+    incr raised $up
     set count 0
     set wanted [expr {$estimate ? 8 : min(8, int(($target - $start) / $step + 0.5))}]
     while {$count < $wanted && (!$estimate || [set early [expr {$target - [mean_arrival $registers]}]] > $step / 2)} {
@@ -63,8 +91,10 @@ proc balance_gates {clock estimate} {
       incr count
     }
     incr added $count
-    puts [format "gates: %s, %d registers at %.3f ns, %d buffers" $name [llength $registers] $start $count]
+    puts [format "gates: %s, %d registers at %.3f ns, %d levels up, %d buffers, now %.3f ns" $name [llength $registers] \
+      $start $up $count [mean_arrival $registers]]
   }
+  puts "gates: $clock, $raised levels up and $added buffers"
   return $added
 }
 
@@ -311,4 +341,66 @@ proc balance_leaves {clock window} {
   puts [format "leaves: %s, %d leaf buffers resized, %d buffers added, sinks at %.3f to %.3f ns" $clock \
     $resized $added [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
   return $added
+}
+
+# the tree builder gives every level but the leaves its strongest buffer; each buffer takes the smallest
+# size whose load stays within that size's limit in tree_buffer_loads, from the leaves up, so that a
+# buffer sees its loads at their final size
+proc size_tree_buffers {clock} {
+  set depth [dict create]
+  set front [list [list [[ord::get_db_block] findNet $clock] 0]]
+  while {[llength $front]} {
+    lassign [lindex $front 0] net level
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match *lgcp* $master] && ![string match sg13g2_buf_* $master]} continue
+      if {[string match sg13g2_buf_* $master]} {
+        dict set depth [$inst getName] $level
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [list [$output getNet] [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  set scene [sta::find_scene slow]
+  set resized 0
+  set order {}
+  dict for {name level} $depth {
+    lappend order [list $name $level]
+  }
+  foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $order]] {
+    lassign $entry name level
+    if {$level == 0} continue
+    set inst [[ord::get_db_block] findInst $name]
+    set net_name [[[$inst findITerm X] getNet] getName]
+    set net [get_nets -quiet $net_name]
+    if {$net eq ""} {
+      set net [get_nets -quiet [string map {\\ \\\\} $net_name]]
+    }
+    if {$net eq ""} {
+      error "no timing net for $net_name"
+    }
+    set load [expr {[$net capacitance $scene max] * 1e15}]
+    set chosen ""
+    foreach {master limit} $::tree_buffer_loads {
+      if {$chosen eq "" && $load <= $limit} {
+        set chosen $master
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $::tree_buffer_loads end-1]
+    }
+    if {$chosen ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $chosen]
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "tree: $clock, $resized of [llength $order] buffers resized to their loads"
+  return $resized
 }

@@ -117,3 +117,36 @@ proc mirror_cells {} {
   }
   puts "mirror_cells: $flipped cells flipped, [format %.1f [expr {$gained / double([$block getDbUnitsPerMicron])}]] um of net extent saved"
 }
+
+# registers that still miss setup after repair, where the paths that they launch have time to spare,
+# take their clock later by buffers at the clock pin (useful skew), one at a time until the register
+# meets the margin and its own paths keep the reserve; the lanes' R2 to R3 paths run through about 45
+# levels of logic, which sizing and buffering left 0.37 ns short
+proc delay_endpoints {margin reserve} {
+  set registers {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {[string match sg13g2_*dfrbp* [get_property $cell ref_name]]} {
+      lappend registers [get_full_name $cell]
+    }
+  }
+  set added 0
+  foreach name [lsort -unique $registers] {
+    set count 0
+    while {$count < 8 && [get_property [get_pins $name/D] slack_max] < $margin} {
+      set spare [get_property [get_pins $name/Q] slack_max]
+      if {$spare < $reserve} break
+      lassign [[[sta::sta_to_db_pin [get_pins $name/CLK]] getInst] getLocation] x y
+      insert_buffer -buffer_cell $::tree_leaf_buffer -load_pins [get_pins $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_skew -net_name clknet_skew
+      estimate_parasitics -placement
+      incr count
+    }
+    incr added $count
+    puts [format "skew: %s, %d buffers, setup %.3f ns, launched paths %.3f ns" $name $count \
+      [get_property [get_pins $name/D] slack_max] [get_property [get_pins $name/Q] slack_max]]
+  }
+  puts "skew: [llength [lsort -unique $registers]] registers, $added buffers"
+  return $added
+}

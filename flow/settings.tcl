@@ -24,6 +24,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # delay cells are kept for hold repair
 set synth_dont_use [concat $dont_use_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 
+# clock gates in synthesis
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_registers 8
+
 # scan
 set scan_flop sg13g2_sdfrbpq_1
 set scan_chains {
@@ -32,8 +36,8 @@ set scan_chains {
 }
 
 # floorplan
-set core_utilisation 0.52
-set core_aspect 1.6
+# core fixed at RTL freeze, where the synthesized cells and the SRAMs filled 52% of it at 1.6:1
+set core_size {1832.64 1145.34}
 # margins on the site and row grids
 set core_margin_x 20.16
 set core_margin_y 22.68
@@ -89,6 +93,11 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer sg13g2_buf_8
 set tree_cluster_size 8
 set tree_cluster_diameter 60
+# the tree builder takes its strongest buffer for the leaves unless told, and a leaf of eight clock pins
+# needs no more than sg13g2_buf_4; the dummy loads that it adds to even out the leaves are left out
+set tree_cluster_buffer sg13g2_buf_4
+# load in fF at the slow corner up to which each size serves in the tree, about 0.1 ns of slew
+set tree_buffer_loads {sg13g2_buf_2 25 sg13g2_buf_4 50 sg13g2_buf_8 1e9}
 # repeaters on the trunks every 200 um: at 100 um the leaves lay 16 to 19 buffers deep and their arrivals
 # spread by 0.41 ns at the slow corner on estimated wires (0.37 ns at 200 um, with 1.1 ns less insertion)
 set tree_buffer_distance 200
@@ -101,6 +110,10 @@ set hold_margin 0.05
 # setup repair before routing keeps part of the 0.19 ns that route 03 lost between the tree and the
 # extracted wires
 set place_setup_margin 0.1
+# registers that miss setup after the tree's repair take clock buffers until they meet this margin, as
+# long as the paths that they launch keep the reserve
+set skew_setup_margin 0.15
+set skew_reserve 0.15
 # nets up to this size count when cells are flipped to shorten wire
 set mirror_max_pins 32
 # delay of one root buffer on a short net at the slow corner, for balancing the gated branches

@@ -23,6 +23,57 @@ opt_clean -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
+# a clock gate for each load enable of at least clock_gate_registers flops, since most of the loop
+# unit's and the correlator's registers hold on most cycles while their clock runs. The test enable is
+# scan_en, so the chains shift through the gate. A gate below one of the design's own gates takes that
+# gate's clock and the product of both enables instead, because the tree builder delays every ungated
+# register to match a gate that drives another gate
+read_verilog flow/clock_gate.v
+select -set ungated t:$clock_gate_cell
+clockgate -pos scr_enable_gate GATE:CLK:GCLK -min_net_size $clock_gate_registers
+set gates {}
+foreach path [lsort [split [string trim [tee -q -s result.string select -list $::env(DESIGN)/t:scr_enable_gate]] \n]] {
+  set registers [lsort [split [string trim [tee -q -s result.string select -list $path %co1:+\[GCLK\] %co1:+\[C\] t:*DFF* %i]] \n]]
+  set clock [string trim [tee -q -s result.string select -list $path %co1:+\[GCLK\] w:* %i]]
+  set input [lindex [lsort [split [string trim [tee -q -s result.string select -list $path %ci1:+\[CLK\] w:* %i]] \n]] 0]
+  set upper [string trim [tee -q -s result.string select -list $input %ci1:+\[GCLK\] t:$clock_gate_cell %i]]
+  set upper_clock ""
+  set upper_enable ""
+  if {$upper ne ""} {
+    set upper_clock [lindex [lsort [split [string trim [tee -q -s result.string select -list $upper %ci1:+\[CLK\] w:* %i]] \n]] 0]
+    set upper_enable [lindex [lsort [split [string trim [tee -q -s result.string select -list $upper %ci1:+\[GATE\] w:* %i]] \n]] 0]
+  }
+  regsub {(\[\d+\])?_reg$} [lindex [split [lindex $registers 0] /] end] {} stem
+  lappend gates [list $stem [lindex [split $path /] end] [lindex [split $clock /] end] [llength $registers] \
+    [lindex [split $upper_clock /] end] [lindex [split $upper_enable /] end]]
+}
+set names {}
+yosys cd $::env(DESIGN)
+foreach gate [lsort -index 0 $gates] {
+  lassign $gate stem cell clock count upper_clock upper_enable
+  set suffix ""
+  for {set number 1} {"${stem}_gate$suffix" in $names} {incr number} {
+    set suffix $number
+  }
+  lappend names ${stem}_gate$suffix
+  connect -port $cell SCE scan_en
+  if {$upper_clock ne ""} {
+    connect -port $cell CLK $upper_clock
+    connect -port $cell UPPER $upper_enable
+  } else {
+    connect -port $cell UPPER 1'b1
+  }
+  yosys rename $clock ${stem}_clock$suffix
+  yosys rename $cell ${stem}_gate$suffix
+  puts "clock gate ${stem}_gate$suffix: $count registers[expr {$upper_clock eq "" ? "" : ", on $upper_clock with $upper_enable"}]"
+}
+yosys cd ..
+flatten
+hierarchy -top $::env(DESIGN)
+techmap
+opt -fast
+opt_clean -purge
+
 # flops to the kit
 set dont_use {}
 foreach cell $synth_dont_use {

@@ -6,8 +6,8 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # targets of the floorplan and of scan
+set target_core {1832.64 1145.34}
 set target_utilisation 0.52
-set target_aspect 1.6
 set target_halo 30.0
 set target_places {
   u_hist_ue {north west R0}
@@ -42,11 +42,8 @@ proc um {value} {
 
 # settings against the targets
 set problems {}
-if {abs($core_utilisation - $target_utilisation) > 0.005} {
-  lappend problems "utilisation $core_utilisation, target $target_utilisation"
-}
-if {abs($core_aspect - $target_aspect) > 0.05} {
-  lappend problems "aspect $core_aspect, target $target_aspect"
+if {$core_size ne $target_core} {
+  lappend problems "core $core_size, target $target_core"
 }
 if {$macro_halo < $target_halo} {
   lappend problems "halo $macro_halo um, target $target_halo um"
@@ -126,11 +123,12 @@ set utilisation [expr {($start_area + $macro_area) / ($core_width * $core_height
 set aspect [expr {$core_width / $core_height}]
 puts [format "core %.2f x %.2f um, aspect %.3f, starting utilisation %.1f%%" $core_width $core_height $aspect [expr {100 * $utilisation}]]
 set problems {}
-if {abs($utilisation - $target_utilisation) > 0.01} {
-  lappend problems [format "starting utilisation %.3f" $utilisation]
+lassign $target_core width height
+if {abs($core_width - $width) > 0.005 || abs($core_height - $height) > 0.005} {
+  lappend problems [format "core %.2f x %.2f um" $core_width $core_height]
 }
-if {abs($aspect - $target_aspect) > 0.05} {
-  lappend problems [format "aspect %.3f" $aspect]
+if {$utilisation > $target_utilisation + 0.005} {
+  lappend problems [format "starting utilisation %.3f" $utilisation]
 }
 verdict outline $problems
 

@@ -9,6 +9,11 @@ synth = "build/scr/1_synth.v"
 odb = "build/scr/$layout.odb"
 gds = "build/scr/$layout.gds"
 
+# power of the workload run at the typical corner, 10% below release 1.0.1's 54.7 mW
+[[goal]]
+figure = "power_mw"
+max = 49.2
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
