@@ -15,6 +15,8 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
 attach_memory_clocks $memory_clocks clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+split_clock_nets clk
+split_clock_nets clk_ring
 
 # gated branches against the ungated sinks, then the early leaves against the rest
 balance_gates clk 1

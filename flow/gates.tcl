@@ -404,3 +404,66 @@ proc size_tree_buffers {clock} {
   puts "tree: $clock, $resized of [llength $order] buffers resized to their loads"
   return $resized
 }
+
+# the tree builder can hang up to 16 leaves on one net below a gate whose registers lie close together,
+# which breaks the kit's fanout limit of 8; every load of such a net moves behind one of a few new
+# buffers, each taking up to eight loads in order of place, so the net's sinks stay level with each other
+proc split_clock_nets {clock} {
+  set block [ord::get_db_block]
+  set split 0
+  set front [list [$block findNet $clock]]
+  set wide {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [$iterm getName]]
+      if {[string match *lgcp* $master] || [string match sg13g2_buf_* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      }
+    }
+    if {[llength $loads] > $::tree_cluster_size} {
+      lappend wide [list [$net getName] $loads]
+    }
+  }
+  foreach entry $wide {
+    lassign $entry name loads
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    set groups [expr {([llength $loads] + $::tree_cluster_size - 1) / $::tree_cluster_size}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set xs [lmap load $group {lindex $load 0}]
+      set ys [lmap load $group {lindex $load 1}]
+      set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+      set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      set pins {}
+      foreach load $group {
+        set pin [get_pins -quiet [lindex $load 2]]
+        if {$pin eq ""} {
+          set pin [get_pins -quiet [string map {\\ \\\\} [lindex $load 2]]]
+        }
+        if {$pin eq ""} {
+          error "no timing pin for [lindex $load 2]"
+        }
+        lappend pins $pin
+      }
+      insert_buffer -buffer_cell $::tree_root_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_split -net_name clknet_split
+      incr split
+    }
+    puts "tree: $name had [llength $loads] loads, now $groups buffers of up to $size"
+  }
+  estimate_parasitics -placement
+  return $split
+}
