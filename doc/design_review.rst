@@ -5,7 +5,7 @@ Malachite-SCR design review
 The plan was reviewed against the statement of work before design work began, and reviewed again after the first fixes.
 Each finding below is a fault shown with a worked case.
 DR-1 to DR-12 come from the first review and DR-13 to DR-17 from the second.
-DR-18 records a later change of the lane pipeline, made after the first full placement.
+DR-18 records a later change of the lane pipeline, made after the first full placement, and DR-19 the clock gating and clock tree of release 1.1, made to bring the power down by 10%.
 The fix column gives the rule as it stands in the Malachite-SCR specification.
 The last two columns name the test or run that covers the fix and what that run showed.
 Bench runs are named by their case file in ``tests/cases``.
@@ -192,3 +192,13 @@ The statuses below name sign-off 05; sign-off 06 (release 1.0.1, the same RTL la
        The latency becomes 12 cycles, equal to the limit, for every accepted ``ROT_ITERATIONS``.
      - placed timing report, every bench run's latency check
      - partly: every bench and gatesim run of sign-off 05 passes its latency check at 12 cycles, with ``ROT_ITERATIONS`` = 12 only, and the routed netlist meets setup (see DR-4).
+   * - DR-19
+     - moderate
+     - Release 1.0.1 drew 54.7 mW on the workload run, 10% above the 49.2 mW goal of release 1.1.
+       The loop unit's gate was open in 98% of cycles while its registers changed in 2.5% of them, so 6.7 mW of its 7.7 mW went to its part of the clock tree and its registers' clock pins, and every buffer of the tree was an ``sg13g2_buf_8``, 373 of them dummy loads.
+       Gates added below the RTL's gates made the tree builder delay every ungated register to match them (113 delay buffers, 3.43 ns mean insertion at the slow corner against 2.42 ns).
+     - Synthesis puts a clock gate in place of every load enable of eight or more flops (24 gates over 1,283 flops), each on the clock and the product of the enables of the RTL gate above it, so that no gate drives another.
+       The tree's leaf buffers are ``sg13g2_buf_4`` without dummy loads, and each gate's clock pin moves up the tree or takes buffers until its registers meet the mean arrival of the ungated sinks.
+       The RTL is unchanged.
+     - runs/power-01.rst; bench and gatesim, ``equiv`` and ``rtl``, the power goal and the own scan shift simulation in sign-off 07
+     - open until sign-off 07

@@ -792,6 +792,11 @@ With ``scan_mode`` = 1 the reset synchronizers pass the raw resets and every SRA
 Clock gates are placed on the correlator, the loop unit, each of the 15 table entries and the ring registers.
 The lanes run every cycle and are not gated.
 
+Synthesis adds a clock gate for each load enable that at least eight flops share, in place of the multiplexer that would hold them (Power).
+Each is an ``sg13g2_slgcp_1`` named after its registers (``u_loop.x_gate.u_icg`` clocks ``u_loop.x_clock``), with ``SCE`` on ``scan_en``.
+Where the registers sit below one of the RTL's gates, the added gate takes that gate's clock and the product of both enables, which gives the same clock edges, so that no gate drives another.
+In the netlist of release 1.1 synthesis added 24 gates over 1,283 flops: 15 in the loop unit, five in the correlator (the cross sums, the power sums, two for the Booth digits, and the history read address with the sum flags), and one each for the coefficient register, the history write port, the ring's shift register and the input's frame tracking.
+
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree of clusters of at most eight loads, built by the flow from the flops up.
 It switches only between shift and capture, so sign-off holds it constant in both modes.
 The flow's report times the tree against the shift cycle instead: the tester takes half of the 40 ns, as for ``scan_in``, and the tree must reach every load within the other half less the 1.2 ns shift uncertainty and 0.4 ns of setup, 18.4 ns.
@@ -801,7 +806,8 @@ Floorplan
 =========
 
 The outline is a rectangle of about 1.6:1 at 52% starting utilization.
-The floorplan script sizes the core from the synthesized cells and the four SRAMs, so the outline is fixed with the RTL.
+It was sized at RTL freeze from the synthesized cells and the four SRAMs, and is fixed since then: a core of 1,832.64 x 1,145.34 um inside a die of 1,872.96 x 1,190.70 um.
+The floorplan script takes the core from its settings, and the floorplan check fails where it differs or where the netlist fills more than 52.5% of it at the start.
 
 Size
 ----
@@ -1090,13 +1096,17 @@ Clocking
 
 ``clk`` enters at the center of the west edge and feeds one tree for the core.
 The input flops and the output flops are leaves of this tree at the west and east pins, and their skew counts against the port budgets.
-The correlator, the loop unit, the table entries and the ring registers hang below their clock gates, which are placed next to the logic they gate.
+The correlator, the loop unit, the table entries, the ring registers and the registers that synthesis gates by their load enables hang below their clock gates, which are placed next to the logic they gate.
 Everything else, the lanes included, hangs on ungated branches.
 The clock pins of the SRAMs (``A_CLK``, ``B_CLK``) are on the tree, and the hold of the SRAM inputs is met with delay cells.
 The tree builder would give the SRAMs a tree of their own, balanced to the registers by chains of delay buffers that join SRAMs far apart, so their clock pins leave the clock net while the tree is built; each SRAM's two clock pins then get a buffer of their own just outside its pin edge, fed from the net that drives the nearest ungated leaf buffer, so that they arrive with the registers.
 The tree's repeaters stand 200 um apart on its trunks.
-The tree builder allows for more delay below a clock gate than the gated branch has, so the flow adds buffers ahead of each gate's clock pin until the mean arrival of its registers meets that of the ungated sinks, after the tree and again on the extracted routed wires.
+Each leaf buffer drives at most eight clock pins and is an ``sg13g2_buf_4``, and the levels above are ``sg13g2_buf_8``.
+The tree builder would take its strongest buffer for the leaves too, and would add dummy loads to even them out, so the flow names the leaf buffer and leaves the dummy loads out.
+The tree builder balances the gated branches against the ungated sinks only coarsely, so the flow moves each gate's clock pin up the tree, one buffer at a time, while the mean arrival of its registers lies after that of the ungated sinks and the net above has fewer than eight loads, and then adds buffers ahead of the gate's clock pin while its registers lie ahead, after the tree and again on the extracted routed wires (only adding buffers there).
 After that the flow takes the 99th percentile of the arrivals at the sinks of ``clk`` on estimated wires, and gives every sink more than 0.12 ns ahead of it a buffer (ahead of its leaf buffer where all that buffer's sinks are early, and at the pin otherwise), while late leaf buffers take the largest size.
+A register that still misses setup after the tree stage's repair takes its clock later, by buffers at its clock pin, until it meets setup with 0.15 ns to spare, as long as the paths that it launches keep 0.15 ns, and setup repair then runs again (useful skew).
+In release 1.1 this applies to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic.
 Each SRAM output drives a buffer at its pin, since an SRAM output is limited to 64 fF.
 ``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
 
@@ -1137,6 +1147,18 @@ The ECO stage repairs on those parasitics, routes what it changed and extracts a
 
 The 1.7 ns of the input path are needed for the wire from the pins, so no logic sits ahead of the input flops.
 A rotator stage of three iterations at about 1.75 ns each fits the 5.85 ns stage.
+
+
+Power
+=====
+
+One copy may draw at most 49.2 mW on the workload run at the typical corner (1.2 V, 25 C) in ``func`` mode at 7.14 ns, which is 10% below the 54.7 mW of release 1.0.1.
+The workload run is the first run of the bench (``tests/cases/workload.vec``), in which both lanes take a bin in every cycle and the correlator, the loop unit and the table update every subchannel, as in operation.
+Sign-off takes the activity of every net from a simulation of the final netlist through that run without cell delays, so glitch power is left out, and computes the power on the final database with its extracted parasitics.
+The flow estimates the same figure after placement, after the tree and on the final database, with OpenSTA, the activity of the synthesized netlist's nets in the same run (``scripts/workload_activity``) and placement or extracted wires; on the final database of release 1.0.1 the estimate was 0.13% above sign-off's figure.
+
+Most of the power is in the lanes, which take new data in every cycle, and in the clock.
+The clock gates that synthesis adds (Test and clock gating) stop the clock of registers that hold, and the clock tree's leaf buffers are sized to eight clock pins (Clocking).
 
 
 Hand-off and release

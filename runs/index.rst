@@ -4,6 +4,7 @@ Malachite-SCR runs
 Every run is on the full design at the specification's clock, at the slow corner for setup (1.08 V, 125 C) with 5% derates, the specification's uncertainty and scan flops in.
 Hold is at the fast corner (1.32 V, -40 C) and is not judged before the clock tree, since the clocks are ideal until then.
 Area is the standard-cell area without the SRAMs.
+Power is sign-off's figure for the workload run at the typical corner, or the flow's estimate where the row says so.
 A dash marks a figure that the run does not give.
 
 .. list-table::
@@ -18,6 +19,7 @@ A dash marks a figure that the run does not give.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Power (mW)
      - Record
    * - placement 01
      - e053097
@@ -28,6 +30,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 795,101
+     - -
      - place-01
    * - placement 02
      - be95b9d
@@ -38,6 +41,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 757,824
+     - -
      - place-02
    * - placement 03
      - 0b71944 and the correlator change
@@ -48,6 +52,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 768,836
+     - -
      - place-03
    * - placement 04
      - 3ae13b2
@@ -58,6 +63,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 777,245
+     - -
      - place-03
    * - placement 05
      - 3ae13b2 and loop adders
@@ -68,6 +74,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 778,243
+     - -
      - place-05
    * - placement 06
      - 3ae13b2 and loop and lane adders
@@ -78,6 +85,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 827,588
+     - -
      - place-05
    * - tree 01
      - 3ae13b2
@@ -88,6 +96,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 818,949
+     - -
      - tree-01
    * - route 01
      - 3ae13b2
@@ -97,6 +106,7 @@ A dash marks a figure that the run does not give.
      - -
      - 0
      - 0
+     - -
      - -
      - route-01
    * - sign-off 01
@@ -108,6 +118,7 @@ A dash marks a figure that the run does not give.
      - 0
      - 0
      - 819,613
+     - 56.8
      - signoff-01
    * - ECO 01
      - ce729a7, on route 01
@@ -117,6 +128,7 @@ A dash marks a figure that the run does not give.
      - 0.050 (fast, same)
      - 0
      - 53,328 (router, iteration 0)
+     - -
      - -
      - eco-01
    * - placement 07
@@ -128,6 +140,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 777,245
+     - -
      - place-07
    * - tree 02
      - 696ca22
@@ -138,6 +151,7 @@ A dash marks a figure that the run does not give.
      - -
      - -
      - 820,114
+     - -
      - place-07
    * - route 02
      - 696ca22
@@ -147,6 +161,7 @@ A dash marks a figure that the run does not give.
      - -0.061 (fast, same)
      - 0
      - 0
+     - -
      - -
      - place-07
    * - sign-off 02
@@ -158,6 +173,7 @@ A dash marks a figure that the run does not give.
      - 0
      - 0
      - 822,240
+     - -
      - signoff-02
    * - route 03
      - 11ef421
@@ -167,6 +183,7 @@ A dash marks a figure that the run does not give.
      - -0.072 (fast, before the ECO); +0.050 after two rounds
      - 0
      - 0
+     - -
      - -
      - closure-01
    * - route 04
@@ -178,6 +195,7 @@ A dash marks a figure that the run does not give.
      - 0
      - 0
      - -
+     - -
      - closure-01
    * - sign-off 03
      - 1fbec6f, ECO of 55bbb20, sign-off at adb8b3f
@@ -188,12 +206,14 @@ A dash marks a figure that the run does not give.
      - 0
      - 0
      - 831,033
+     - 56.0
      - signoff-03
    * - synthesis 01
      - 4d8ca98 and variants of the synthesis script
      - placement
      - -0.046 (best variant; -0.045 before)
      - -0.22
+     - -
      - -
      - -
      - -
@@ -208,6 +228,7 @@ A dash marks a figure that the run does not give.
      - 0
      - 0
      - 824,924
+     - 54.9
      - signoff-04, clock-01
    * - sign-off 05 (release 1.0)
      - d8c3107
@@ -218,10 +239,12 @@ A dash marks a figure that the run does not give.
      - 0
      - 0
      - 825,006
+     - 54.9
      - signoff-05
    * - repeat 01
      - d8c3107, 968b7f3
      - route stage of release 1.0 from its tree database, placement stages and whole builds under other conditions
+     - -
      - -
      - -
      - -
@@ -238,6 +261,7 @@ A dash marks a figure that the run does not give.
      - 0
      - 0
      - 823,509
+     - 54.7
      - signoff-06, repeat-01
 
 Two records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database) and latency-01 (the timing simulation of the same database).

@@ -77,6 +77,16 @@ Open:
 - the adders still come out of ABC as ripple carry; a synthesis that splits them out (runs/synth-01.rst) gained the loop unit up to 1.7 ns but no lane path, and is not in the flow
 - the flow report's `scan_controls` group (`scan_mode` to a clone's reset pin through the test bypass, timed at the core period) read -0.014 ns in release 1.0 and +0.211 ns in sign-off 06; sign-off times that path in `shift` mode only, where it meets, and nothing in the flow holds it
 
+## Release 1.1, in progress
+
+Release 1.1 brings the power of the workload run down by at least 10%, to 49.2 mW at most (the `power_mw` goal in `signoff/scr.toml`; specification, section Power), with the function, the outline, the budgets and the margins of release 1.0.1.
+The RTL is unchanged.
+Where the power went is in runs/power-01.rst: the loop unit's gate was open in 98% of cycles while its registers changed in 2.5% of them, and every clock buffer was an `sg13g2_buf_8`.
+The flow now has synthesis gate the clock of every load enable of eight or more flops (24 gates over 1,283 flops), builds the tree's leaves of `sg13g2_buf_4` without dummy loads, moves each gate up the tree or gives it buffers until its registers meet the ungated sinks, and gives useful skew to the lanes' R3 quadrant flags, whose paths the new netlist's logic left short.
+The first full build of that flow read 46.87 mW in a sign-off run without the locked limits beside it, and passed every check but two: `electrical`, since two clock nets below new gates had 16 loads against the kit's fanout limit of 8, and `record`, whose figures are those of release 1.0.1.
+The tree stage now splits such nets, and the release run of the fixed flow has not been made yet.
+Until it passes, release 1.0.1 stays the released block.
+
 ## Release 1.0.1
 
 Release 1.0.1 of `scr` is commit 28156c5, with the RTL, outline, budgets and targets of release 1.0.
@@ -101,10 +111,10 @@ Release 1.0.1 replaces it.
 | `rtl/` | SystemVerilog RTL, one module per file, top `scr` |
 | `tb/` | self-checking testbench, scan shift and four-state reset benches |
 | `model/` | bit-exact Python reference model, its unit tests and the vector generator |
-| `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks and of the hand-off manifest |
+| `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks, of the hand-off manifest and of the power breakdown |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/settings.tcl` |
-| `scripts/` | CI, content stamps, stage digests, the hand-off manifest, the machine record, floorplan check, the own sign-off scripts, the placement tile density script and the generators of the documents' tables (pins, model figures, placed area, SRAM tie cells, worst paths) |
+| `scripts/` | CI, content stamps, stage digests, the hand-off manifest, the machine record, floorplan check, the own sign-off scripts, the workload activity for the power estimates, the power breakdown of a sign-off run, the placement tile density script and the generators of the documents' tables (pins, model figures, placed area, SRAM tie cells, worst paths) |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `views/` | the small hand-off views of the released block (LEF, Liberty at both corners, SDC of both modes), the manifest of the whole hand-off set and the stage digests of its database, written by `make views` |
@@ -139,9 +149,10 @@ Not tried: another CPU model (with AVX-512, or without FMA), another kernel, or 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check, with its deliberate fault |
-| `make place report` | synthesis to placement, with the placed timing report and picture |
-| `make final` | every stage to the routed, extracted database and the GDS |
+| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its power estimate, `signoff run --early` on the placed database and the floorplan check, with its deliberate fault |
+| `make place report` | synthesis to placement, with the placed timing report, picture and power estimate |
+| `make cts`, `make final` | the tree stage, and every stage to the routed, extracted database and the GDS, each with its timing report and power estimate |
+| `scripts/workload_activity [NETLIST [SAIF]]` | the workload run of the bench on a netlist (by default `build/scr/1_synth.v`) under Verilator, with the activity of every net in a SAIF file; it fails unless the bench passes. `flow/power.tcl` reads it for the power estimate of a stage (`build/scr/reports/STAGE.power.txt`), which on sign-off 06's final database read 54.796 mW against sign-off's 54.724 mW |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF of the slow, typical and fast corners, SDC of both modes) in `build/scr/views`, each checked, with the manifest `scr.sha256` and the stage digests `scr.digests.tsv` |
 | `make digests` | the stage digests alone, `scripts/stage_digests build/scr STAGES --out FILE --against RECORD` to compare two builds |
 | `make signoff` | `make final views`, the views' deliberate faults, the latency check, the machine's kind (`build/scr/reports/machine.txt`), the stage digests against `views/scr.digests.tsv`, the whole `signoff run signoff/scr.toml --record`, then `make own-checks` |
@@ -149,6 +160,7 @@ Not tried: another CPU model (with AVX-512, or without FMA), another kernel, or 
 | `make formal` | equivalence proofs, against the design, of the four mutants that survive the bench, with the deliberate fault each proof must refuse |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, clock insertion, skew and slew, utilisation and TopMetal2 |
 | `make pin-table model-table RUN=NAME`, `make placed-area STAGE=6_final`, `make sram-ties` | the integration notes' pin table and model figures from the views, and the placed area by group and the SRAM tie cells from the final database |
+| `scripts/power_breakdown build/signoff/scr [--out DIR]` | the typical-corner workload power of a sign-off run by class (clock tree, clock gates, register clock pins, registers, logic, repair buffers, scan enable tree, SRAMs, leakage) and by unit, from sign-off's instance power table and an OpenSTA session on its database (under a minute); it must refuse the cut table of `tests/cases/power_breakdown_bad` given with `--instances` |
 | `python3 -m unittest discover -s model` | the reference model's unit tests |
 
 `build/` is a working folder that the flow fills.
