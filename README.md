@@ -84,8 +84,11 @@ The RTL is unchanged.
 Where the power went is in runs/power-01.rst: the loop unit's gate was open in 98% of cycles while its registers changed in 2.5% of them, and every clock buffer was an `sg13g2_buf_8`.
 The flow now has synthesis gate the clock of every load enable of eight or more flops (24 gates over 1,283 flops), builds the tree's leaves of `sg13g2_buf_4` without dummy loads, moves each gate up the tree or gives it buffers until its registers meet the ungated sinks, and gives useful skew to the lanes' R3 quadrant flags, whose paths the new netlist's logic left short.
 The first full build of that flow read 46.87 mW in a sign-off run without the locked limits beside it, and passed every check but two: `electrical`, since two clock nets below new gates had 16 loads against the kit's fanout limit of 8, and `record`, whose figures are those of release 1.0.1.
-The tree stage now splits such nets, and the release run of the fixed flow has not been made yet.
-Until it passes, release 1.0.1 stays the released block.
+The tree stage now splits such nets.
+A clean build of the fixed flow (commit 6f53b75, 8 threads) met setup by +0.109 ns at the slow corner and hold by +0.053 ns at the fast corner after two ECO rounds in the flow's own timing, and its power estimate read 46.94 mW; sign-off has not been run on it.
+Its hand-off views did not pass their own checks: the Liberty model of the fast corner differed from the flat block by up to 0.057 ns at 308 port checks, against the views' tolerance of 0.04 ns (0.023 ns in the first build), and the SDC views needed their reference registers named again (the constraints now take ``u_table.comp_phase[5]_reg`` and ``u_ring.segment[37]_reg``).
+The cause of the model's difference has not been found, so no release 1.1 views are committed: `views/` and `flow/view_settings.tcl` hold those of release 1.0.1, and `make signoff` on this commit fails `rebuilt` until they are replaced.
+Until the release run passes, release 1.0.1 (commit 28156c5) stays the released block.
 
 ## Release 1.0.1
 
