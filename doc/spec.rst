@@ -1106,7 +1106,7 @@ The tree builder would take its strongest buffer for the leaves too, and would a
 The tree builder balances the gated branches against the ungated sinks only coarsely, so the flow moves each gate's clock pin up the tree, one buffer at a time, while the mean arrival of its registers lies after that of the ungated sinks and the net above has fewer than eight loads, and then adds buffers ahead of the gate's clock pin while its registers lie ahead, after the tree and again on the extracted routed wires (only adding buffers there).
 After that the flow takes the 99th percentile of the arrivals at the sinks of ``clk`` on estimated wires, and gives every sink more than 0.12 ns ahead of it a buffer (ahead of its leaf buffer where all that buffer's sinks are early, and at the pin otherwise), while late leaf buffers take the largest size.
 A register that still misses setup after the tree stage's repair takes its clock later, by buffers at its clock pin, until it meets setup with 0.15 ns to spare, as long as the paths that it launches keep 0.15 ns, and setup repair then runs again (useful skew).
-In release 1.1 this applies to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic.
+In the build of release 1.1 this applies to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic, and to one bit of the loop unit's CORDIC (``u_loop.x[18]``), with 33 buffers in all.
 Each SRAM output drives a buffer at its pin, since an SRAM output is limited to 64 fF.
 ``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
 
