@@ -343,68 +343,6 @@ proc balance_leaves {clock window} {
   return $added
 }
 
-# the tree builder gives every level but the leaves its strongest buffer; each buffer takes the smallest
-# size whose load stays within that size's limit in tree_buffer_loads, from the leaves up, so that a
-# buffer sees its loads at their final size
-proc size_tree_buffers {clock} {
-  set depth [dict create]
-  set front [list [list [[ord::get_db_block] findNet $clock] 0]]
-  while {[llength $front]} {
-    lassign [lindex $front 0] net level
-    set front [lrange $front 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match *lgcp* $master] && ![string match sg13g2_buf_* $master]} continue
-      if {[string match sg13g2_buf_* $master]} {
-        dict set depth [$inst getName] $level
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend front [list [$output getNet] [expr {$level + 1}]]
-        }
-      }
-    }
-  }
-  set scene [sta::find_scene slow]
-  set resized 0
-  set order {}
-  dict for {name level} $depth {
-    lappend order [list $name $level]
-  }
-  foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $order]] {
-    lassign $entry name level
-    if {$level == 0} continue
-    set inst [[ord::get_db_block] findInst $name]
-    set net_name [[[$inst findITerm X] getNet] getName]
-    set net [get_nets -quiet $net_name]
-    if {$net eq ""} {
-      set net [get_nets -quiet [string map {\\ \\\\} $net_name]]
-    }
-    if {$net eq ""} {
-      error "no timing net for $net_name"
-    }
-    set load [expr {[$net capacitance $scene max] * 1e15}]
-    set chosen ""
-    foreach {master limit} $::tree_buffer_loads {
-      if {$chosen eq "" && $load <= $limit} {
-        set chosen $master
-      }
-    }
-    if {$chosen eq ""} {
-      set chosen [lindex $::tree_buffer_loads end-1]
-    }
-    if {$chosen ne [[$inst getMaster] getName]} {
-      $inst swapMaster [[ord::get_db] findMaster $chosen]
-      incr resized
-    }
-  }
-  estimate_parasitics -placement
-  puts "tree: $clock, $resized of [llength $order] buffers resized to their loads"
-  return $resized
-}
-
 # the tree builder can hang up to 16 leaves on one net below a gate whose registers lie close together,
 # which breaks the kit's fanout limit of 8; every load of such a net moves behind one of a few new
 # buffers, each taking up to eight loads in order of place, so the net's sinks stay level with each other

@@ -96,8 +96,6 @@ set tree_cluster_diameter 60
 # the tree builder takes its strongest buffer for the leaves unless told, and a leaf of eight clock pins
 # needs no more than sg13g2_buf_4; the dummy loads that it adds to even out the leaves are left out
 set tree_cluster_buffer sg13g2_buf_4
-# load in fF at the slow corner up to which each size serves in the tree, about 0.1 ns of slew
-set tree_buffer_loads {sg13g2_buf_2 25 sg13g2_buf_4 50 sg13g2_buf_8 1e9}
 # repeaters on the trunks every 200 um: at 100 um the leaves lay 16 to 19 buffers deep and their arrivals
 # spread by 0.41 ns at the slow corner on estimated wires (0.37 ns at 200 um, with 1.1 ns less insertion)
 set tree_buffer_distance 200

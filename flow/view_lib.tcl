@@ -47,6 +47,15 @@ close $file
 source flow/view_timing.tcl
 
 set lib $build/views/${design}_$corner.lib
+# the model is nominal, since a top applies its own derates to the model's arcs and the model check holds it to
+# the flat block with every derate at 1. With the constraints' derates in force, write_timing_model took part of
+# them into the fast corner's arcs (0.057 ns too much on clock-to-output and setup arcs in a build of release 1.1,
+# against 0.86 ns of clock insertion) and none into the slow corner's, so every derate is set to 1 first
+foreach side {early late} {
+  foreach kind {-cell_delay -cell_check -net_delay} {
+    set_timing_derate -$side $kind 1.0
+  }
+}
 write_timing_model -scene $corner -library_name ${design}_$corner $lib
 
 # supply ports as power and ground pins, which the model writes as plain inputs
