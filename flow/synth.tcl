@@ -30,6 +30,36 @@ yosys rename -wire -suffix _reg t:*DFF*
 # register to match a gate that drives another gate
 read_verilog flow/clock_gate.v
 select -set ungated t:$clock_gate_cell
+# A set of registers whose enable depends on one of its own registers keeps its load enable: with its gate,
+# an unknown value in those registers (the loop unit's CORDIC takes the correlator's sums of history words
+# that were never written) made the gated clock unknown in the timing simulation of the final netlist, where
+# the multiplexer of the load enable keeps the clock known. A trial run of the gates finds such sets, and the
+# gates are then made again without them, from the design as it was before the trial.
+set flops {$dff $dffe $adff $adffe $aldff $aldffe $sdff $sdffe $sdffce $dffsr $dffsre $dlatch $adlatch}
+design -save ungated_design
+clockgate -pos scr_enable_gate GATE:CLK:GCLK -min_net_size $clock_gate_registers
+set own_enables {}
+foreach path [lsort [split [string trim [tee -q -s result.string select -list $::env(DESIGN)/t:scr_enable_gate]] \n]] {
+  select -set gated $path %co1:+\[GCLK\] %co1:+\[C\] t:*DFF* %i
+  set outputs [split [string trim [tee -q -s result.string select -list @gated %co1:+\[Q\] w:* %i]] \n]
+  set cone [split [string trim [tee -q -s result.string select -list $path %ci1:+\[GATE\] \
+    %ci*:-[join $flops ,]:-scr_enable_gate:-$clock_gate_cell w:* %i]] \n]
+  set shared [lmap wire $outputs {expr {$wire in $cone ? $wire : [continue]}}]
+  if {[llength $shared]} {
+    set registers [split [string trim [tee -q -s result.string select -list @gated]] \n]
+    puts "clock gate left out: [llength $registers] registers, whose enable reads [lindex $shared 0]"
+    foreach register $registers {
+      lappend own_enables [string map {[ \\[ ] \\] * \\* ? \\?} $register]
+    }
+  }
+}
+design -load ungated_design
+select -set ungated t:$clock_gate_cell
+# clockgate takes no partial selection, so those registers' load enables become multiplexers first
+if {[llength $own_enables]} {
+  select -set own_enables {*}$own_enables
+  dffunmap -ce-only @own_enables
+}
 clockgate -pos scr_enable_gate GATE:CLK:GCLK -min_net_size $clock_gate_registers
 set gates {}
 foreach path [lsort [split [string trim [tee -q -s result.string select -list $::env(DESIGN)/t:scr_enable_gate]] \n]] {
