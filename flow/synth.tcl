@@ -111,6 +111,9 @@ foreach cell $synth_dont_use {
 }
 dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use
 opt -purge
+# the flops whose load enables stayed multiplexers come out of opt's enable merging with generated names,
+# and take their register names again
+yosys rename -wire -suffix _reg t:sg13g2_df*
 setundef -zero
 
 # logic mapped for delay at the core period
