@@ -197,8 +197,8 @@ The statuses below name sign-off 05; sign-off 06 (release 1.0.1, the same RTL la
      - Release 1.0.1 drew 54.7 mW on the workload run, 10% above the 49.2 mW goal of release 1.1.
        The loop unit's gate was open in 98% of cycles while its registers changed in 2.5% of them, so 6.7 mW of its 7.7 mW went to its part of the clock tree and its registers' clock pins, and every buffer of the tree was an ``sg13g2_buf_8``, 373 of them dummy loads.
        Gates added below the RTL's gates made the tree builder delay every ungated register to match them (113 delay buffers, 3.43 ns mean insertion at the slow corner against 2.42 ns).
-     - Synthesis puts a clock gate in place of every load enable of eight or more flops (24 gates over 1,283 flops), each on the clock and the product of the enables of the RTL gate above it, so that no gate drives another.
+     - Synthesis puts a clock gate in place of every load enable of eight or more flops, each on the clock and the product of the enables of the RTL gate above it, so that no gate drives another, except where the enable depends on the gated flops themselves (20 gates over 1,186 flops).
        The tree's leaf buffers are ``sg13g2_buf_4`` without dummy loads, and each gate's clock pin moves up the tree or takes buffers until its registers meet the mean arrival of the ungated sinks.
        The RTL is unchanged.
      - runs/power-01.rst; bench and gatesim, ``equiv`` and ``rtl``, the power goal and the own scan shift simulation in sign-off 07
-     - open until sign-off 07
+     - open: sign-off 07 drew 46.6 mW and passed every check but ``rebuilt`` (the views were committed after it); the release run is still to be made

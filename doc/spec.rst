@@ -793,9 +793,12 @@ Clock gates are placed on the correlator, the loop unit, each of the 15 table en
 The lanes run every cycle and are not gated.
 
 Synthesis adds a clock gate for each load enable that at least eight flops share, in place of the multiplexer that would hold them (Power).
-Each is an ``sg13g2_slgcp_1`` named after its registers (``u_loop.x_gate.u_icg`` clocks ``u_loop.x_clock``), with ``SCE`` on ``scan_en``.
+Each is an ``sg13g2_slgcp_1`` named after its registers (``u_loop.stored_gain_gate.u_icg`` clocks ``u_loop.stored_gain_clock``), with ``SCE`` on ``scan_en``.
 Where the registers sit below one of the RTL's gates, the added gate takes that gate's clock and the product of both enables, which gives the same clock edges, so that no gate drives another.
-In the netlist of release 1.1 synthesis added 24 gates over 1,283 flops: 15 in the loop unit, five in the correlator (the cross sums, the power sums, two for the Booth digits, and the history read address with the sum flags), and one each for the coefficient register, the history write port, the ring's shift register and the input's frame tracking.
+A set of flops whose enable depends on one of its own flops keeps the multiplexer.
+Such a gate turns an unknown value in its flops into an unknown clock in gate-level simulation, where the multiplexer leaves the clock known (runs/latency-02.rst).
+The rule leaves out the CORDIC's ``u_loop.x``, ``u_loop.y`` and ``u_loop.z``, two slot counters of the loop unit and the input's frame tracking, 97 flops in all.
+In the netlist of release 1.1 synthesis adds 20 gates over 1,186 flops: 12 in the loop unit, five in the correlator (the cross sums, the power sums, two for the Booth digits, and the history read address with the sum flags), and one each for the coefficient register, the history write port and the ring's shift register.
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree of clusters of at most eight loads, built by the flow from the flops up.
 It switches only between shift and capture, so sign-off holds it constant in both modes.
@@ -1106,7 +1109,7 @@ The tree builder would take its strongest buffer for the leaves too, and would a
 The tree builder balances the gated branches against the ungated sinks only coarsely, so the flow moves each gate's clock pin up the tree, one buffer at a time, while the mean arrival of its registers lies after that of the ungated sinks and the net above has fewer than eight loads, and then adds buffers ahead of the gate's clock pin while its registers lie ahead, after the tree and again on the extracted routed wires (only adding buffers there).
 After that the flow takes the 99th percentile of the arrivals at the sinks of ``clk`` on estimated wires, and gives every sink more than 0.12 ns ahead of it a buffer (ahead of its leaf buffer where all that buffer's sinks are early, and at the pin otherwise), while late leaf buffers take the largest size.
 A register that still misses setup after the tree stage's repair takes its clock later, by buffers at its clock pin, until it meets setup with 0.15 ns to spare, as long as the paths that it launches keep 0.15 ns, and setup repair then runs again (useful skew).
-In the build of release 1.1 this applies to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic, and to one bit of the loop unit's CORDIC (``u_loop.x[18]``), with 33 buffers in all.
+In the build of commit 6f53b75 this applied to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic, and to one bit of the loop unit's CORDIC (``u_loop.x[18]``), with 33 buffers in all, and in that of the committed views (sign-off 07) to no register.
 Each SRAM output drives a buffer at its pin, since an SRAM output is limited to 64 fF.
 ``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
 
@@ -1155,7 +1158,7 @@ Power
 One copy may draw at most 49.2 mW on the workload run at the typical corner (1.2 V, 25 C) in ``func`` mode at 7.14 ns, which is 10% below the 54.7 mW of release 1.0.1.
 The workload run is the first run of the bench (``tests/cases/workload.vec``), in which both lanes take a bin in every cycle and the correlator, the loop unit and the table update every subchannel, as in operation.
 Sign-off takes the activity of every net from a simulation of the final netlist through that run without cell delays, so glitch power is left out, and computes the power on the final database with its extracted parasitics.
-The flow estimates the same figure after placement, after the tree and on the final database, with OpenSTA, the activity of the synthesized netlist's nets in the same run (``scripts/workload_activity``) and placement or extracted wires; on the final database of release 1.0.1 the estimate was 0.13% above sign-off's figure.
+The flow estimates the same figure after placement, after the tree and on the final database, with OpenSTA, the activity of the synthesized netlist's nets in the same run (``scripts/workload_activity``) and placement or extracted wires; on the final database of release 1.0.1 the estimate was 0.13% above sign-off's figure, and on that of sign-off 07 0.06% above it (46.613 against 46.583 mW).
 
 Most of the power is in the lanes, which take new data in every cycle, and in the clock.
 The clock gates that synthesis adds (Test and clock gating) stop the clock of registers that hold, and the clock tree's leaf buffers are sized to eight clock pins (Clocking).
@@ -1181,7 +1184,7 @@ The hand-off set of one build is written by ``make views`` into ``build/scr/view
    * - ``scr.lef``
      - abstract
    * - ``scr_slow.lib``, ``scr_fast.lib``
-     - timing models, each written in a session of its own corner
+     - timing models, each written in a session of its own corner with every derate at 1 (runs/views-02.rst)
    * - ``scr_func.sdc``, ``scr_shift.sdc``
      - constraints of both modes
    * - ``scr.sha256``
@@ -1192,7 +1195,7 @@ The hand-off set of one build is written by ``make views`` into ``build/scr/view
 The manifest is written by ``scripts/handoff_manifest``, which refuses a view whose content stamp names another database, a GDS that was not streamed from it, or parasitics other than those that the final stage wrote with it.
 No file of the set carries a date, so that two builds of one database give the same bytes: the GDS is written without timestamps and the parasitics' date line reads ``not recorded``.
 
-The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``le_rd_addr[0]_reg`` for ``clk`` and ``u_ring.segment[26]_reg`` for ``clk_ring``, the registers nearest the mean clock arrival in the build of release 1.0.1.
+The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``coef_slope[9]_reg`` for ``clk`` and ``u_ring.status_copy[57]_reg`` for ``clk_ring``, the registers nearest the mean clock arrival at both corners in the build of the committed views (sign-off 07; release 1.0.1 named ``le_rd_addr[0]_reg`` and ``u_ring.segment[26]_reg``).
 The constraints themselves take the register nearest the mean arrival of the build at hand, and the view checks hold every port's slack under an SDC view within 5 ps of its slack under the constraints at both corners, so a build in which a named register has drifted from the mean fails ``make views`` (a register 0.128 ns off the mean failed it with 308 misses), and a new layout needs the registers named again.
 
 A release commits the LEF, Liberty and SDC views, the manifest and the stage digests of the build that it hands out, and ``[[rebuilt]]`` holds each of them equal to the one that ``make signoff`` has just built: the Liberty figures within 1% or 0.5 ps, and every other file byte for byte.

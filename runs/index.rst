@@ -263,7 +263,52 @@ A dash marks a figure that the run does not give.
      - 823,509
      - 54.7
      - signoff-06, repeat-01
+   * - power 01, release 1.1 flow, first build
+     - 3eaeb88 (flow), development clone
+     - whole sign-off without the locked limits beside it: SIGNOFF FAIL on ``electrical`` (two clock nets with 16 loads) and ``record``
+     - -0.063 (extracted, before the ECO); +0.012 after two rounds
+     - -
+     - -0.038 (fast, before the ECO); +0.022 after two rounds
+     - 0
+     - 0
+     - 809,094
+     - 46.87
+     - power-01
+   * - views 02, release 1.1 flow with split clock nets
+     - 6f53b75
+     - clean build to the final database and views; the fast Liberty model missed its check until written with every derate at 1; a sign-off run without ``--record`` then passed every check but ``record``
+     - +0.009 (extracted, before the ECO); +0.109 after two rounds
+     - 0
+     - -0.037 (fast, before the ECO); +0.047 after two rounds
+     - 0
+     - 0
+     - 808,905
+     - 46.89
+     - views-02, signoff-07
+   * - latency 02, views of the 6f53b75 build
+     - 3389b83
+     - clean build to the views, every stage equal to the 6f53b75 build; the latency check failed on an unknown gated clock, and sign-off did not run
+     - +0.009 (extracted, before the ECO); +0.109 after two rounds (flow)
+     - -
+     - -0.037 (fast, before the ECO); +0.053 after two rounds (flow)
+     - 0
+     - 0
+     - 808,905
+     - 46.94 (estimate)
+     - latency-02
+   * - sign-off 07, no self-referential gates
+     - fd52dad, with the reference registers of 6e2a5cf
+     - whole sign-off, with ECO: SIGNOFF FAIL on ``rebuilt`` alone, since its views were committed after it (b9603b8), and ``rebuilt`` passed on them after
+     - +0.048 (extracted, before the ECO); +0.122 after one round
+     - 0
+     - -0.027 (fast, before the ECO); +0.020 after one round
+     - 0
+     - 0
+     - 806,648
+     - 46.6
+     - signoff-07
 
-Two records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database) and latency-01 (the timing simulation of the same database).
+Three records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database), latency-01 (the timing simulation of the same database) and views-02 (the fast Liberty model of the 6f53b75 build).
+Latency-02 records a build that stopped at the latency check.
 Sign-off 03's own views and latency check are in signoff-03, and those of sign-off 05 in signoff-05.
 Every run was made on a machine of the project's kind (AMD EPYC, 15 cores, 47 GiB, Debian 13); from sign-off 06 on, ``make signoff`` records the machine in ``build/scr/reports/machine.txt`` and its run record quotes it.

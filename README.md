@@ -68,7 +68,7 @@ Closed:
 - bit-exact reference model and the generated bench vectors, which step every shift value of each loop and sweep the resets at minimum length over every cycle of both handshakes
 - bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 06
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 23 min on the committed proofs; the read enable of `u_hist_le` in functional operation only)
-- the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; the small views, the manifest and the digests in `views/` are those of sign-off 06, and `[[rebuilt]]` holds them equal to the rebuilt ones; the latency check passes on the final netlist at both corners in `make signoff`
+- the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; release 1.0.1's small views, manifest and digests are those in `views/` at commit 28156c5 (sign-off 06), and `[[rebuilt]]` held them equal to the rebuilt ones; `views/` now holds those of sign-off 07 (Release 1.1, in progress); the latency check passes on the final netlist at both corners in `make signoff`
 - the cloned coefficient registers of sign-off 05, with their loads and places, are listed in runs/cloned-registers.txt; the clone stage of sign-off 06 is the same database (`c7432dbd1021b4c4`), and its report equals that file
 
 Open:
@@ -82,18 +82,39 @@ Open:
 Release 1.1 brings the power of the workload run down by at least 10%, to 49.2 mW at most (the `power_mw` goal in `signoff/scr.toml`; specification, section Power), with the function, the outline, the budgets and the margins of release 1.0.1.
 The RTL is unchanged.
 Where the power went is in runs/power-01.rst: the loop unit's gate was open in 98% of cycles while its registers changed in 2.5% of them, and every clock buffer was an `sg13g2_buf_8`.
-The flow now has synthesis gate the clock of every load enable of eight or more flops (24 gates over 1,283 flops), builds the tree's leaves of `sg13g2_buf_4` without dummy loads, moves each gate up the tree or gives it buffers until its registers meet the ungated sinks, and gives useful skew to the lanes' R3 quadrant flags, whose paths the new netlist's logic left short.
-The first full build of that flow read 46.87 mW in a sign-off run without the locked limits beside it, and passed every check but two: `electrical`, since two clock nets below new gates had 16 loads against the kit's fanout limit of 8, and `record`, whose figures are those of release 1.0.1.
-The tree stage now splits such nets.
-A clean build of the fixed flow (commit 6f53b75, 8 threads) met setup by +0.109 ns at the slow corner and hold by +0.053 ns at the fast corner after two ECO rounds in the flow's own timing, and its power estimate read 46.94 mW; sign-off has not been run on it.
-Its hand-off views did not pass their own checks: the Liberty model of the fast corner differed from the flat block by up to 0.057 ns at 308 port checks, against the views' tolerance of 0.04 ns (0.023 ns in the first build), and the SDC views needed their reference registers named again (the constraints now take ``u_table.comp_phase[5]_reg`` and ``u_ring.segment[37]_reg``).
-The cause of the model's difference has not been found, so no release 1.1 views are committed: `views/` and `flow/view_settings.tcl` hold those of release 1.0.1, and `make signoff` on this commit fails `rebuilt` until they are replaced.
-Until the release run passes, release 1.0.1 (commit 28156c5) stays the released block.
+The flow now has synthesis gate the clock of every load enable of eight or more flops, except where the enable reads the gated flops themselves (20 gates over 1,186 flops), builds the tree's leaves of `sg13g2_buf_4` without dummy loads, splits clock nets of more than eight loads, moves each gate up the tree or gives it buffers until its registers meet the ungated sinks, and gives useful skew to registers that still miss setup after the tree's repair.
+The Liberty models are written with every derate at 1, since OpenSTA took part of the derates into the fast model's arcs (runs/views-02.rst).
+
+The latest full run is sign-off 07 (runs/signoff-07.rst), a clean build of commit fd52dad with the reference registers of 6e2a5cf.
+It drew 46.58 mW (14.9% below release 1.0.1's 54.72 mW), met setup by +0.122 ns at the slow corner and hold by +0.020 ns at the fast corner, passed the latency check, the views' checks and every own check, and passed every sign-off check but `rebuilt`, because its views were committed only after it (commit b9603b8), on which `rebuilt` passed.
+
+| Sign-off's power groups, workload run, typical corner | Release 1.0.1 (sign-off 06), mW | Sign-off 07, mW |
+|---|---|---|
+| clock tree buffers and clock gates | 13.4 | 8.61 |
+| registers | 21.8 | 18.96 |
+| other standard cells (logic, repair and hold buffers) | 18.7 | 18.28 |
+| SRAMs | 0.73 | 0.73 |
+| total (`power_mw`) | 54.72 | 46.58 |
+
+The split by class and unit of runs/power-01.rst was not made for sign-off 07: `scripts/power_breakdown` refused it, because 97 flops had lost their register names in synthesis.
+Commit 40dd121 names 95 of them again (two keep generated names), which changes the netlist, so the views in `views/` (final database `4e07f616216cff18`) describe sign-off 07's build and not a build of the current flow, and `make signoff` on this commit fails `rebuilt` until a build of it has written views that are committed.
+Release 1.1 still needs that build and then a clean build of the commit that holds its views, with the release run.
+Until then release 1.0.1 (commit 28156c5) stays the released block, and `runs/signoff.csv`, the layout pictures and the integration notes are its.
+
+Builds on the way (runs/index.rst): the first build of the flow failed `electrical` on two clock nets of 16 loads (now split); the clean build of 6f53b75 passed every sign-off check but `record` once its models were written with derates at 1 (46.89 mW, setup +0.109 ns, hold +0.047 ns); and the clean build of 3389b83 repeated it stage for stage but failed the latency check on an unknown gated clock (runs/latency-02.rst), which the rule on self-referential enables removed.
+
+Open in the release 1.1 work:
+
+- the build of the current flow, the commit of its views, and the clean build and release run of that commit
+- sign-off 07's thin margins: hold +0.020 ns at the fast corner (the ECO stops after its first round once every corner meets), the worst SRAM address slew 0.572 ns against 0.595 ns, and one output load of 297.8 fF against 300 fF
+- two flops that keep generated names in place of `s_next[0]_reg` and `u_input.next_pos[0]_reg`; `scripts/power_breakdown` refuses a register that it cannot give to a unit, as it did on sign-off 07
+- the tree is not shallower than release 1.0.1's: the mean insertion of `clk` at the slow corner is 2.129 ns against 2.050 ns, and its skew 0.285 ns against 0.222 ns; the power came from the gates and the smaller leaves
+- the latency check keeps the kit's unknown words in never-written SRAM locations, where sign-off's gate-level simulation fills memories; a gate whose enable reads other flops that hold such values could still give an unknown clock, and only the workload's first 4,900 lines are simulated
 
 ## Release 1.0.1
 
 Release 1.0.1 of `scr` is commit 28156c5, with the RTL, outline, budgets and targets of release 1.0.
-It hands out the views of one final database, whose SHA-256 and that of every view (GDS, netlist, SPEF at three corners, LEF, Liberty at both corners, SDC of both modes) are in `views/scr.sha256` (final database `0944d23a090a07cc`), with the stage digests of its build in `views/scr.digests.tsv` (specification, Hand-off and release).
+It hands out the views of one final database, whose SHA-256 and that of every view (GDS, netlist, SPEF at three corners, LEF, Liberty at both corners, SDC of both modes) are in `views/scr.sha256` at that commit (final database `0944d23a090a07cc`), with the stage digests of its build in `views/scr.digests.tsv` (specification, Hand-off and release).
 Its `make -j2 THREADS=8 signoff` in a clean clone with an empty `build/` and the locked limits beside it (sign-off 06, runs/signoff-06.rst) gave SIGNOFF PASS with every own check passing, the small views, the manifest and the stage digests rebuilt byte for byte equal to those in `views/`, and it wrote the `runs/signoff.csv` that is now committed.
 `signoff run signoff/scr.toml --release` on that build, run once after the make had recorded its figures, gave SIGNOFF PASS (31 passed, the locked limits compared; not applicable: frozen, levels, faults); at the release bars sign-off does not run the kit's extra DRC rules or a density check, and the make's own sign-off ran the extra rules and they passed.
 A second clean build of the same commit, at another path, at 4 threads, with 4,000 more characters of environment and glibc's FMA and AVX2 code paths masked, gave the same stage digests and the same manifest, GDS, netlist and parasitics included (runs/repeat-01.rst).
@@ -120,7 +141,7 @@ Release 1.0.1 replaces it.
 | `scripts/` | CI, content stamps, stage digests, the hand-off manifest, the machine record, floorplan check, the own sign-off scripts, the workload activity for the power estimates, the power breakdown of a sign-off run, the placement tile density script and the generators of the documents' tables (pins, model figures, placed area, SRAM tie cells, worst paths) |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface specification, integration notes and review table |
-| `views/` | the small hand-off views of the released block (LEF, Liberty at both corners, SDC of both modes), the manifest of the whole hand-off set and the stage digests of its database, written by `make views` |
+| `views/` | the small hand-off views (LEF, Liberty at both corners, SDC of both modes), the manifest of the whole hand-off set and the stage digests of its database, written by `make views`; a release commits those of its build |
 | `formal/` | equivalence proofs of the mutants that change no port |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
@@ -144,6 +165,7 @@ What was tried (runs/repeat-01.rst), on machines of the project's kind (AMD EPYC
 | the 1.0.1 flow at 4 threads | to the tree | every stage equal |
 | the 1.0.1 flow under `.ci/run` with an empty home folder | to placement | every stage equal |
 | release 1.0.1 (28156c5): sign-off 06 at 8 threads, and a second clean build at 4 threads, at another clone path, with 4,000 more characters of environment and glibc's FMA and AVX2 code paths masked | every stage and step, and the hand-off set | every stage equal to `views/scr.digests.tsv`, final database `0944d23a090a07cc`, manifest `views/scr.sha256` equal |
+| the release 1.1 flow in two clean clones at different paths, at 8 threads: commit 6f53b75 and commit 3389b83, which differ by an unused procedure and setting taken out of the flow and by the view writer | every stage and step | every stage equal, final database `48ae326e0df09c15` |
 
 Not tried: another CPU model (with AVX-512, or without FMA), another kernel, or other tool builds. The placer's mirroring was the only step seen to follow the process's memory layout, and the flow no longer uses it; other steps were seen to repeat under the conditions above, which does not show that none of them can follow it.
 
