@@ -318,8 +318,47 @@ Equivalence passed with its usual limits, outputs compared only with ``scan_en``
 The ECO stopped after one round because every corner met, so the hold margin at the fast corner is 0.020 ns where release 1.0.1's second round, made for a pin over its slew limit, left 0.050 ns.
 
 The flow's power estimate of the final database read 46.613 mW (``build/scr/reports/6_final.power.txt``), 0.06% above sign-off's figure.
-``scripts/power_breakdown`` refused this run (``register _181338_ belongs to no unit``): the 97 flops whose load enables stayed multiplexers had lost their register names in synthesis, and the split by class and unit was not made.
-Commit 40dd121 names 95 of them again; the other two (``s_next[0]_reg`` and ``u_input.next_pos[0]_reg``) keep generated names, and no build of that commit has been made.
+``scripts/power_breakdown`` first refused this run (``register _181338_ belongs to no unit``): the 97 flops whose load enables stayed multiplexers had lost their register names in synthesis.
+Commit 40dd121 names 95 of them again; the other two (``s_next[0]_reg`` and ``u_input.next_pos[0]_reg``) keep generated names.
+The script now gives a register with a generated name the unit of its nearest named registers, searched back from its D pin.
+Run again on this sign-off folder, it gave 75 of the 97 to the loop unit and 22 to input and capture, which are the sets that synthesis reported (CORDIC x, y and z and the two slot counters in the loop unit, the frame tracking in the input unit), and split the power as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.0.1 (sign-off 06), mW
+     - sign-off 07, mW
+   * - clock tree buffers and inverters
+     - 13.346
+     - 8.507
+   * - clock gates
+     - 0.049
+     - 0.106
+   * - register clock pins (estimate)
+     - 13.384
+     - 10.141
+   * - register internal and output, clock pin excluded
+     - 8.465
+     - 8.816
+   * - combinational logic
+     - 14.120
+     - 14.065
+   * - repair and hold buffers
+     - 4.623
+     - 4.212
+   * - SRAMs
+     - 0.725
+     - 0.725
+   * - leakage
+     - 0.012
+     - 0.011
+   * - total
+     - 54.724
+     - 46.583
+
+The clock tree and the register clock pins gave 8.08 mW of the 8.14 mW saved.
+By unit, the lanes drew 14.282 and 13.560 mW, the correlator 7.823 mW, the loop unit 3.589 mW and the shared clock trunk and reset 3.698 mW.
 
 Views and latency check
 -----------------------

@@ -96,7 +96,7 @@ It drew 46.58 mW (14.9% below release 1.0.1's 54.72 mW), met setup by +0.122 ns 
 | SRAMs | 0.73 | 0.73 |
 | total (`power_mw`) | 54.72 | 46.58 |
 
-The split by class and unit of runs/power-01.rst was not made for sign-off 07: `scripts/power_breakdown` refused it, because 97 flops had lost their register names in synthesis.
+The split by class and unit of runs/power-01.rst, made for sign-off 07 once `scripts/power_breakdown` could place registers with generated names, is in runs/signoff-07.rst: the clock tree went from 13.346 to 8.507 mW and the register clock pins from 13.384 to 10.141 mW.
 Commit 40dd121 names 95 of them again (two keep generated names), which changes the netlist, so the views in `views/` (final database `4e07f616216cff18`) describe sign-off 07's build and not a build of the current flow, and `make signoff` on this commit fails `rebuilt` until a build of it has written views that are committed.
 Release 1.1 still needs that build and then a clean build of the commit that holds its views, with the release run.
 Until then release 1.0.1 (commit 28156c5) stays the released block, and `runs/signoff.csv`, the layout pictures and the integration notes are its.
@@ -107,7 +107,7 @@ Open in the release 1.1 work:
 
 - the build of the current flow, the commit of its views, and the clean build and release run of that commit
 - sign-off 07's thin margins: hold +0.020 ns at the fast corner (the ECO stops after its first round once every corner meets), the worst SRAM address slew 0.572 ns against 0.595 ns, and one output load of 297.8 fF against 300 fF
-- two flops that keep generated names in place of `s_next[0]_reg` and `u_input.next_pos[0]_reg`; `scripts/power_breakdown` refuses a register that it cannot give to a unit, as it did on sign-off 07
+- two flops that keep generated names in place of `s_next[0]_reg` and `u_input.next_pos[0]_reg`; `scripts/power_breakdown` gives such a register the unit of its nearest named registers
 - the tree is not shallower than release 1.0.1's: the mean insertion of `clk` at the slow corner is 2.129 ns against 2.050 ns, and its skew 0.285 ns against 0.222 ns; the power came from the gates and the smaller leaves
 - the latency check keeps the kit's unknown words in never-written SRAM locations, where sign-off's gate-level simulation fills memories; a gate whose enable reads other flops that hold such values could still give an unknown clock, and only the workload's first 4,900 lines are simulated
 
