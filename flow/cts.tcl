@@ -13,6 +13,8 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -distance_between_buffers $tree_buffer_distance -sink_clustering_buffer $tree_cluster_buffer \
   -dont_use_dummy_load -repair_clock_nets
 attach_memory_clocks $memory_clocks clk
+buffer_clock_port clk
+buffer_clock_port clk_ring
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 split_clock_nets clk

@@ -225,6 +225,28 @@ proc attach_memory_clocks {detached clock} {
   }
 }
 
+# the chip's clock driver sees a buffer at the block's edge and not the wire to the root of the tree (1.1 mm
+# for clk), which a Liberty model can only lump into the pin's capacitance: without the buffer the model of one
+# build timed the outputs of clk 0.041 ns later than the flat block
+proc buffer_clock_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 5.0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell $::tree_root_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_port_$port -net_name clknet_port_$port
+  puts [format "ports: %s drives a buffer at %.1f %.1f, which drives its %d loads" $port \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $loads]]
+}
+
 # every register and memory clock pin of a clock, with the net that drives it; a net whose loads are
 # all such pins is a leaf, and its driver a leaf buffer
 proc clock_sinks {clock} {
