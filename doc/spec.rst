@@ -1098,6 +1098,8 @@ Clocking
 ========
 
 ``clk`` enters at the center of the west edge and feeds one tree for the core.
+Each clock pin drives one ``sg13g2_buf_8`` just inside the block's edge, which drives the root of its tree, so the chip's clock driver sees that buffer's input alone.
+Without it the pin of ``clk`` carried the 1.1 mm wire to the root, which the Liberty models can only lump into the pin's capacitance, and the slow model timed the outputs of ``clk`` 0.041 ns later than the flat block in the build of commit e67d801.
 The input flops and the output flops are leaves of this tree at the west and east pins, and their skew counts against the port budgets.
 The correlator, the loop unit, the table entries, the ring registers and the registers that synthesis gates by their load enables hang below their clock gates, which are placed next to the logic they gate.
 Everything else, the lanes included, hangs on ungated branches.
