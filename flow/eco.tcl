@@ -254,9 +254,40 @@ proc missed {} {
   }
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
+# from the second round on, an endpoint that still misses hold on the extracted wires takes a delay cell at
+# its pin. Once the resizer has changed a net it judges the others on estimated wires, and in the build of
+# f3d8537 it saw u_hist_le.u_sram/B_ADDR[2] met in three rounds while the extracted wires gave -0.011 ns
+set hold_delay_cell sg13g2_dlygate4sd2_1
+set hold_delay_setup_room 1.0
+proc delay_hold_endpoints {} {
+  set pins [dict create]
+  foreach corner $::corner_names {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100 \
+      -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  dict for {name pin} $pins {
+    set setup [get_property $pin slack_max]
+    if {$setup < $::hold_delay_setup_room} {
+      puts [format "eco: %s misses hold, and its setup slack of %.3f ns leaves no room for a delay cell" $name $setup]
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $::hold_delay_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name hold_extracted -net_name hold_extracted_net
+    puts [format "eco: %s misses hold on the extracted wires, delay cell at %.1f %.1f, setup slack %.3f ns" \
+      $name $x $y $setup]
+  }
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     set before [placement]
+    delay_hold_endpoints
   }
   # a repair that stops on a tree it cannot build leaves what it has done, which this round then routes
   foreach step [list repair_design [list repair_setup $eco_setup_margin] [list repair_timing -hold -hold_margin $hold_margin]] {
