@@ -2,4 +2,4 @@
 # mean clock arrival in a build, so that they follow the constraints and not the routing; they are those
 # nearest the mean in the build of the release, and the view checks hold each within 5 ps of the
 # constraints' own timing, so a layout that moves them fails until they are named again
-set view_reference {clk {coef_slope[9]_reg/CLK} clk_ring {u_ring.status_copy[57]_reg/CLK}}
+set view_reference {clk {u_lane0.r10_i[10]_reg/CLK} clk_ring {u_ring.status_copy[12]_reg/CLK}}
