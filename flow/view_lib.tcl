@@ -40,7 +40,8 @@ foreach line $lines {
 if {[llength $driven]} {
   error "$constraints has no set_driving_cell to replace"
 }
-set sdc $build/views.${design}_${mode}_undriven.sdc
+# one file a corner, since make writes both corners' models side by side
+set sdc $build/views.${design}_${mode}_${corner}_undriven.sdc
 set file [open $sdc w]
 puts -nonewline $file [join $kept \n]
 close $file
