@@ -200,5 +200,5 @@ The statuses below name sign-off 05; sign-off 06 (release 1.0.1, the same RTL la
      - Synthesis puts a clock gate in place of every load enable of eight or more flops, each on the clock and the product of the enables of the RTL gate above it, so that no gate drives another, except where the enable depends on the gated flops themselves (20 gates over 1,186 flops).
        The tree's leaf buffers are ``sg13g2_buf_4`` without dummy loads, and each gate's clock pin moves up the tree or takes buffers until its registers meet the mean arrival of the ungated sinks.
        The RTL is unchanged.
-     - runs/power-01.rst; bench and gatesim, ``equiv`` and ``rtl``, the power goal and the own scan shift simulation in sign-off 07
-     - open: sign-off 07 drew 46.6 mW and passed every check but ``rebuilt`` (the views were committed after it); the release run is still to be made
+     - runs/power-01.rst; bench and gatesim, ``equiv`` and ``rtl``, the power goal and the own scan shift simulation in sign-off 08
+     - open: sign-off 08 drew 47.2 mW, its bench, gatesim, ``equiv``, ``rtl`` and own scan shift through all eight chains passed, and it failed ``rebuilt`` alone (its committed slow model came from a racing writer); the release run is still to be made

@@ -926,12 +926,12 @@ The input, capture and ring units are near the plan, and the excess lies in four
 - The table has 1,035 entry flops and 145 flops of prefetch and coefficient register, and its cells are three 16-to-1 read ports (117 bits for the loop, 48 for the status and 48 for the prefetch) and the gain compensation product.
 
 Synthesis maps every adder as a Kogge-Stone prefix tree and every multiplier with Booth recoding, which spends cells to meet the period.
-The combinational cells of the final database average 9.5 um2, close to the plan's 10 um2, so the area follows the count.
+The combinational cells of the final database average 9.6 um2, close to the plan's 10 um2, so the area follows the count.
 
 The flow then adds cells for ties, repair, hold and the clock trees, and replaces every flop with a scan flop.
-The split below is taken from the final database of sign-off 06 (release 1.0.1) by instance name and master (``make placed-area STAGE=6_final``, ``scripts/placed_area.tcl``).
+The split below is taken from the final database of sign-off 08 (release 1.1) by instance name and master (``make placed-area STAGE=6_final``, ``scripts/placed_area.tcl``).
 
-.. list-table:: Placed area (final database of sign-off 06)
+.. list-table:: Placed area (final database of sign-off 08)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -940,61 +940,61 @@ The split below is taken from the final database of sign-off 06 (release 1.0.1) 
      - Area (um2)
      - Core share
    * - logic (combinational cells from synthesis)
-     - 44,170
-     - 418,482
-     - 19.9%
+     - 42,246
+     - 403,895
+     - 19.2%
    * - scan flops, with 16 register clones
      - 4,584
      - 291,102
      - 13.9%
    * - clock gates
-     - 22
-     - 679
-     - 0.0%
+     - 42
+     - 1,295
+     - 0.1%
    * - tie cells, one per tied pin
      - 1,128
      - 8,187
      - 0.4%
    * - repair buffers (design and setup repair)
-     - 7,412
-     - 59,848
-     - 2.9%
+     - 7,097
+     - 58,150
+     - 2.8%
    * - hold cells
-     - 144
-     - 2,351
+     - 169
+     - 2,758
      - 0.1%
    * - scan enable tree buffers
-     - 659
-     - 6,530
+     - 664
+     - 6,595
      - 0.3%
    * - SRAM output buffers
      - 128
      - 1,858
      - 0.1%
    * - clock tree buffers and dummy loads
-     - 1,696
-     - 33,911
+     - 1,860
+     - 34,149
      - 1.6%
    * - antenna diodes
-     - 103
-     - 561
+     - 140
+     - 762
      - 0.0%
    * - tap cells
      - 0
      - 0
      - 0.0%
    * - standard cells
-     - 60,046
-     - 823,509
-     - 39.2%
+     - 58,058
+     - 808,751
+     - 38.5%
    * - SRAMs
      - 4
      - 385,067
      - 18.3%
 
 The flow places no tap cells.
-The synthesized logic keeps its area through the flow (418,070 um2 of combinational cells after synthesis), and the scan flops add 66,305 um2 over the plain ones.
-The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output buffers, clock tree and antenna diodes) take 113,246 um2, 14% of the standard-cell area, and the utilization of the core is 57.6% with the SRAMs.
+The synthesized logic keeps its area through the flow (403,454 um2 of combinational cells after synthesis), and the scan flops add 66,305 um2 over the plain ones.
+The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output buffers, clock tree and antenna diodes) take 112,459 um2, 13.9% of the standard-cell area, and the utilization of the core is 56.9% with the SRAMs.
 
 .. list-table:: Outline at RTL freeze (commit 3ae13b2, run of placement 04)
    :header-rows: 1
@@ -1111,7 +1111,7 @@ The tree builder would take its strongest buffer for the leaves too, and would a
 The tree builder balances the gated branches against the ungated sinks only coarsely, so the flow moves each gate's clock pin up the tree, one buffer at a time, while the mean arrival of its registers lies after that of the ungated sinks and the net above has fewer than eight loads, and then adds buffers ahead of the gate's clock pin while its registers lie ahead, after the tree and again on the extracted routed wires (only adding buffers there).
 After that the flow takes the 99th percentile of the arrivals at the sinks of ``clk`` on estimated wires, and gives every sink more than 0.12 ns ahead of it a buffer (ahead of its leaf buffer where all that buffer's sinks are early, and at the pin otherwise), while late leaf buffers take the largest size.
 A register that still misses setup after the tree stage's repair takes its clock later, by buffers at its clock pin, until it meets setup with 0.15 ns to spare, as long as the paths that it launches keep 0.15 ns, and setup repair then runs again (useful skew).
-In the build of commit 6f53b75 this applied to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic, and to one bit of the loop unit's CORDIC (``u_loop.x[18]``), with 33 buffers in all, and in that of the committed views (sign-off 07) to no register.
+In the build of commit 6f53b75 this applied to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic, and to one bit of the loop unit's CORDIC (``u_loop.x[18]``), with 33 buffers in all, in that of sign-off 07 to no register, and in that of release 1.1 (sign-off 08) to ``u_lane0.r3_high_i[22]`` with 2 buffers.
 Each SRAM output drives a buffer at its pin, since an SRAM output is limited to 64 fF.
 ``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
 
@@ -1160,7 +1160,7 @@ Power
 One copy may draw at most 49.2 mW on the workload run at the typical corner (1.2 V, 25 C) in ``func`` mode at 7.14 ns, which is 10% below the 54.7 mW of release 1.0.1.
 The workload run is the first run of the bench (``tests/cases/workload.vec``), in which both lanes take a bin in every cycle and the correlator, the loop unit and the table update every subchannel, as in operation.
 Sign-off takes the activity of every net from a simulation of the final netlist through that run without cell delays, so glitch power is left out, and computes the power on the final database with its extracted parasitics.
-The flow estimates the same figure after placement, after the tree and on the final database, with OpenSTA, the activity of the synthesized netlist's nets in the same run (``scripts/workload_activity``) and placement or extracted wires; on the final database of release 1.0.1 the estimate was 0.13% above sign-off's figure, and on that of sign-off 07 0.06% above it (46.613 against 46.583 mW).
+The flow estimates the same figure after placement, after the tree and on the final database, with OpenSTA, the activity of the synthesized netlist's nets in the same run (``scripts/workload_activity``) and placement or extracted wires; on the final database of release 1.0.1 the estimate was 0.13% above sign-off's figure, on that of sign-off 07 0.06% above it (46.613 against 46.583 mW), and on that of sign-off 08 0.08% above it (47.266 against 47.227 mW).
 
 Most of the power is in the lanes, which take new data in every cycle, and in the clock.
 The clock gates that synthesis adds (Test and clock gating) stop the clock of registers that hold, and the clock tree's leaf buffers are sized to eight clock pins (Clocking).
@@ -1186,7 +1186,7 @@ The hand-off set of one build is written by ``make views`` into ``build/scr/view
    * - ``scr.lef``
      - abstract
    * - ``scr_slow.lib``, ``scr_fast.lib``
-     - timing models, each written in a session of its own corner with every derate at 1 (runs/views-02.rst)
+     - timing models, each written in a session of its own corner, from constraints of its own, with every derate at 1 (runs/views-02.rst, runs/signoff-08.rst)
    * - ``scr_func.sdc``, ``scr_shift.sdc``
      - constraints of both modes
    * - ``scr.sha256``
@@ -1197,7 +1197,7 @@ The hand-off set of one build is written by ``make views`` into ``build/scr/view
 The manifest is written by ``scripts/handoff_manifest``, which refuses a view whose content stamp names another database, a GDS that was not streamed from it, or parasitics other than those that the final stage wrote with it.
 No file of the set carries a date, so that two builds of one database give the same bytes: the GDS is written without timestamps and the parasitics' date line reads ``not recorded``.
 
-The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``coef_slope[9]_reg`` for ``clk`` and ``u_ring.status_copy[57]_reg`` for ``clk_ring``, the registers nearest the mean clock arrival at both corners in the build of the committed views (sign-off 07; release 1.0.1 named ``le_rd_addr[0]_reg`` and ``u_ring.segment[26]_reg``).
+The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``u_lane0.r10_i[10]_reg`` for ``clk`` and ``u_ring.status_copy[12]_reg`` for ``clk_ring``, the registers nearest the mean clock arrival at both corners in the build of the committed views (sign-off 08; release 1.0.1 named ``le_rd_addr[0]_reg`` and ``u_ring.segment[26]_reg``).
 The constraints themselves take the register nearest the mean arrival of the build at hand, and the view checks hold every port's slack under an SDC view within 5 ps of its slack under the constraints at both corners, so a build in which a named register has drifted from the mean fails ``make views`` (a register 0.128 ns off the mean failed it with 308 misses), and a new layout needs the registers named again.
 
 A release commits the LEF, Liberty and SDC views, the manifest and the stage digests of the build that it hands out, and ``[[rebuilt]]`` holds each of them equal to the one that ``make signoff`` has just built: the Liberty figures within 1% or 0.5 ps, and every other file byte for byte.

@@ -307,8 +307,52 @@ A dash marks a figure that the run does not give.
      - 806,648
      - 46.6
      - signoff-07
+   * - build of e67d801, register names again
+     - e67d801, development clone
+     - stages to the final database and the views; the slow Liberty model missed its check by 0.041 ns on every output of ``clk``
+     - +0.058 (extracted, before the ECO); +0.121 after two rounds (flow)
+     - -
+     - -0.041 (fast, before the ECO); +0.050 after two rounds (flow)
+     - 0
+     - 0
+     - -
+     - 47.11 (estimate)
+     - signoff-08
+   * - build of f3d8537, clock port buffers
+     - f3d8537, stages to placement from the e67d801 build
+     - stages to the final database; the ECO ended its three rounds at -0.011 ns hold on one SRAM address pin, and the SDC views needed new reference registers
+     - +0.009 (extracted, before the ECO); +0.117 after three rounds (flow)
+     - -
+     - -0.064 (fast, before the ECO); -0.011 after three rounds (flow)
+     - 0
+     - 0
+     - -
+     - 47.27 (estimate)
+     - signoff-08
+   * - build of d010079, delay cells for hold on extracted wires
+     - d010079 with the reference registers of d7362bd, stages to routing from the f3d8537 build
+     - stages to the final database and the views, every view check passed; its views were committed at b7426e7
+     - +0.009 (extracted, before the ECO); +0.121 after two rounds (flow)
+     - -
+     - -0.064 (fast, before the ECO); +0.024 after two rounds (flow)
+     - 0
+     - 0
+     - 808,751
+     - 47.27 (estimate)
+     - signoff-08
+   * - sign-off 08 (release 1.1)
+     - b7426e7
+     - whole sign-off, with ECO: SIGNOFF FAIL on ``rebuilt`` alone, since the committed slow Liberty model came from a writer that had read the fast corner's constraints (fixed in b2f37ee)
+     - +0.009 (extracted, before the ECO); +0.121 after two rounds
+     - 0
+     - -0.064 (fast, before the ECO); +0.024 after two rounds
+     - 0
+     - 0
+     - 808,751
+     - 47.2
+     - signoff-08
 
 Three records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database), latency-01 (the timing simulation of the same database) and views-02 (the fast Liberty model of the 6f53b75 build).
-Latency-02 records a build that stopped at the latency check.
+Latency-02 records a build that stopped at the latency check, and signoff-08 also the development builds of e67d801, f3d8537 and d010079.
 Sign-off 03's own views and latency check are in signoff-03, and those of sign-off 05 in signoff-05.
 Every run was made on a machine of the project's kind (AMD EPYC, 15 cores, 47 GiB, Debian 13); from sign-off 06 on, ``make signoff`` records the machine in ``build/scr/reports/machine.txt`` and its run record quotes it.

@@ -7,8 +7,8 @@ It is hardened as one flat IHP SG13G2 block, `scr`, at 140 MHz, with four two-po
 
 ![Routed layout](runs/route.png)
 
-The picture is the final block of sign-off 06, the run of release 1.0.1: the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included.
-The placement by unit of the same run is in runs/place-units.png.
+The picture is the final block of sign-off 08, the latest full run of the release 1.1 flow (Release 1.1, in progress): the four history SRAMs in the corners with their pins toward the core, and the standard cells and their wiring between and around them, the channels between the SRAMs included.
+The placement by unit of the same build is in runs/place-units.png. The figures below are release 1.0.1's.
 
 ## Targets and results
 
@@ -68,8 +68,8 @@ Closed:
 - bit-exact reference model and the generated bench vectors, which step every shift value of each loop and sweep the resets at minimum length over every cycle of both handshakes
 - bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 06
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 23 min on the committed proofs; the read enable of `u_hist_le` in functional operation only)
-- the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; release 1.0.1's small views, manifest and digests are those in `views/` at commit 28156c5 (sign-off 06), and `[[rebuilt]]` held them equal to the rebuilt ones; `views/` now holds those of sign-off 07 (Release 1.1, in progress); the latency check passes on the final netlist at both corners in `make signoff`
-- the cloned coefficient registers of sign-off 05, with their loads and places, are listed in runs/cloned-registers.txt; the clone stage of sign-off 06 is the same database (`c7432dbd1021b4c4`), and its report equals that file
+- the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; release 1.0.1's small views, manifest and digests are those in `views/` at commit 28156c5 (sign-off 06), and `[[rebuilt]]` held them equal to the rebuilt ones; `views/` now holds those of the release 1.1 flow's build (Release 1.1, in progress); the latency check passes on the final netlist at both corners in `make signoff`
+- the cloned coefficient registers of sign-off 08, with their loads and places, are listed in runs/cloned-registers.txt (16 clones, as in releases 1.0 and 1.0.1, whose list is in that file at commit 28156c5)
 
 Open:
 
@@ -83,32 +83,35 @@ Release 1.1 brings the power of the workload run down by at least 10%, to 49.2 m
 The RTL is unchanged.
 Where the power went is in runs/power-01.rst: the loop unit's gate was open in 98% of cycles while its registers changed in 2.5% of them, and every clock buffer was an `sg13g2_buf_8`.
 The flow now has synthesis gate the clock of every load enable of eight or more flops, except where the enable reads the gated flops themselves (20 gates over 1,186 flops), builds the tree's leaves of `sg13g2_buf_4` without dummy loads, splits clock nets of more than eight loads, moves each gate up the tree or gives it buffers until its registers meet the ungated sinks, and gives useful skew to registers that still miss setup after the tree's repair.
-The Liberty models are written with every derate at 1, since OpenSTA took part of the derates into the fast model's arcs (runs/views-02.rst).
+Each clock pin drives one `sg13g2_buf_8` at the block's edge, since the Liberty models could only lump the 1.1 mm wire from the pin of `clk` to the root into the pin's capacitance, and the ECO puts a delay cell at any endpoint that still misses hold on the extracted wires after a round.
+The Liberty models are written with every derate at 1 (runs/views-02.rst), each corner from constraints of its own.
 
-The latest full run is sign-off 07 (runs/signoff-07.rst), a clean build of commit fd52dad with the reference registers of 6e2a5cf.
-It drew 46.58 mW (14.9% below release 1.0.1's 54.72 mW), met setup by +0.122 ns at the slow corner and hold by +0.020 ns at the fast corner, passed the latency check, the views' checks and every own check, and passed every sign-off check but `rebuilt`, because its views were committed only after it (commit b9603b8), on which `rebuilt` passed.
+The latest full run is sign-off 08 (runs/signoff-08.rst), the `make signoff` of a clean clone of commit b7426e7.
+It drew 47.23 mW (13.7% below release 1.0.1's 54.72 mW), met setup by +0.121 ns at the slow corner and hold by +0.024 ns at the fast corner, passed the latency check at both corners, the views' checks and every own check, and every sign-off check but `rebuilt`: the committed slow Liberty model, from the development build, differed in 14 entries from the one that this build wrote from the same final database, since both corners' models had written their constraints into one file side by side.
+Commit b2f37ee gives each corner its own file and commits sign-off 08's slow model and manifest, and a clean build of it (sign-off 09) was running when this was written.
+Until a release run passes, release 1.0.1 (commit 28156c5) stays the released block, and `runs/signoff.csv` is its.
 
-| Sign-off's power groups, workload run, typical corner | Release 1.0.1 (sign-off 06), mW | Sign-off 07, mW |
+| Class, workload run, typical corner (`scripts/power_breakdown`) | Release 1.0.1 (sign-off 06), mW | Sign-off 08, mW |
 |---|---|---|
-| clock tree buffers and clock gates | 13.4 | 8.61 |
-| registers | 21.8 | 18.96 |
-| other standard cells (logic, repair and hold buffers) | 18.7 | 18.28 |
-| SRAMs | 0.73 | 0.73 |
-| total (`power_mw`) | 54.72 | 46.58 |
+| clock tree buffers and inverters | 13.346 | 9.142 |
+| clock gates | 0.049 | 0.107 |
+| register clock pins (estimate) | 13.384 | 10.141 |
+| register internal and output power | 8.465 | 8.821 |
+| combinational logic | 14.120 | 14.073 |
+| repair and hold buffers | 4.623 | 4.208 |
+| scan enable tree | 0.000 | 0.000 |
+| SRAMs | 0.725 | 0.725 |
+| leakage | 0.012 | 0.012 |
+| total (`power_mw`) | 54.724 | 47.227 |
 
-The split by class and unit of runs/power-01.rst, made for sign-off 07 once `scripts/power_breakdown` could place registers with generated names, is in runs/signoff-07.rst: the clock tree went from 13.346 to 8.507 mW and the register clock pins from 13.384 to 10.141 mW.
-Commit 40dd121 names 95 of them again (two keep generated names), which changes the netlist, so the views in `views/` (final database `4e07f616216cff18`) describe sign-off 07's build and not a build of the current flow, and `make signoff` on this commit fails `rebuilt` until a build of it has written views that are committed.
-Release 1.1 still needs that build and then a clean build of the commit that holds its views, with the release run.
-Until then release 1.0.1 (commit 28156c5) stays the released block, and `runs/signoff.csv`, the layout pictures and the integration notes are its.
-
-Builds on the way (runs/index.rst): the first build of the flow failed `electrical` on two clock nets of 16 loads (now split); the clean build of 6f53b75 passed every sign-off check but `record` once its models were written with derates at 1 (46.89 mW, setup +0.109 ns, hold +0.047 ns); and the clean build of 3389b83 repeated it stage for stage but failed the latency check on an unknown gated clock (runs/latency-02.rst), which the rule on self-referential enables removed.
+Builds on the way (runs/index.rst): the first build of the flow failed `electrical` on two clock nets of 16 loads (now split); the clean build of 6f53b75 passed every sign-off check but `record` once its models were written with derates at 1; the clean build of 3389b83 failed the latency check on an unknown gated clock (runs/latency-02.rst), which the rule on self-referential enables removed; sign-off 07 (46.58 mW) failed `rebuilt` alone since its views were committed after it; the build of e67d801 failed its slow model check by 0.041 ns (now the port buffers), and that of f3d8537 ended its ECO at -0.011 ns hold (now the ECO's delay cells).
 
 Open in the release 1.1 work:
 
-- the build of the current flow, the commit of its views, and the clean build and release run of that commit
-- sign-off 07's thin margins: hold +0.020 ns at the fast corner (the ECO stops after its first round once every corner meets), the worst SRAM address slew 0.572 ns against 0.595 ns, and one output load of 297.8 fF against 300 fF
-- two flops that keep generated names in place of `s_next[0]_reg` and `u_input.next_pos[0]_reg`; `scripts/power_breakdown` gives such a register the unit of its nearest named registers
-- the tree is not shallower than release 1.0.1's: the mean insertion of `clk` at the slow corner is 2.129 ns against 2.050 ns, and its skew 0.285 ns against 0.222 ns; the power came from the gates and the smaller leaves
+- the release run: a clean `make signoff` of b2f37ee or a later commit with the same flow, and `signoff run signoff/scr.toml --release` once on it
+- thin margins in sign-off 08: hold +0.024 ns at the fast corner, the worst SRAM input slew 0.558 ns against 0.595 ns, the clock pin slew 126 ps against 150 ps at the typical corner
+- the tree is not shallower than release 1.0.1's: the mean insertion of `clk` at the slow corner is 2.169 ns against 2.050 ns, and its skew 0.280 ns against 0.222 ns; the power came from the gates and the smaller leaves, and the 436 early-sink buffers of sign-off 08 (164 in sign-off 07) cost part of the 0.64 mW that its clock tree drew above sign-off 07's
+- two flops keep generated names in place of `s_next[0]_reg` and `u_input.next_pos[0]_reg`; `scripts/power_breakdown` gives such a register the unit of its nearest named registers, and its refusal of a tie has not been seen on a bad input
 - the latency check keeps the kit's unknown words in never-written SRAM locations, where sign-off's gate-level simulation fills memories; a gate whose enable reads other flops that hold such values could still give an unknown clock, and only the workload's first 4,900 lines are simulated
 
 ## Release 1.0.1
