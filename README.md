@@ -180,7 +180,7 @@ Not tried: another CPU model (with AVX-512, or without FMA), another kernel, or 
 | `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its power estimate, `signoff run --early` on the placed database and the floorplan check, with its deliberate fault |
 | `make place report` | synthesis to placement, with the placed timing report, picture and power estimate |
 | `make cts`, `make final` | the tree stage, and every stage to the routed, extracted database and the GDS, each with its timing report and power estimate |
-| `scripts/workload_activity [NETLIST [SAIF]]` | the workload run of the bench on a netlist (by default `build/scr/1_synth.v`) under Verilator, with the activity of every net in a SAIF file; it fails unless the bench passes. `flow/power.tcl` reads it for the power estimate of a stage (`build/scr/reports/STAGE.power.txt`), which on sign-off 06's final database read 54.796 mW against sign-off's 54.724 mW |
+| `scripts/workload_activity [NETLIST [SAIF]]` | the workload run of the bench on a netlist (by default `build/scr/1_synth.v`) under Verilator, with the activity of every net in a SAIF file; it fails unless the bench passes. `flow/power.tcl` reads it for the power estimate of a stage (`build/scr/reports/STAGE.power.txt`), which on sign-off 08's final database read 47.266 mW against sign-off's 47.227 mW (on sign-off 06's, 54.796 against 54.724 mW) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF of the slow, typical and fast corners, SDC of both modes) in `build/scr/views`, each checked, with the manifest `scr.sha256` and the stage digests `scr.digests.tsv` |
 | `make digests` | the stage digests alone, `scripts/stage_digests build/scr STAGES --out FILE --against RECORD` to compare two builds |
 | `make signoff` | `make final views`, the views' deliberate faults, the latency check, the machine's kind (`build/scr/reports/machine.txt`), the stage digests against `views/scr.digests.tsv`, the whole `signoff run signoff/scr.toml --record`, then `make own-checks` |
