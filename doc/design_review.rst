@@ -11,6 +11,7 @@ The last two columns name the test or run that covers the fix and what that run 
 Bench runs are named by their case file in ``tests/cases``.
 Sign-off 05 (release 1.0) ran every bench case on the RTL of commit 3ae13b2 (bench) and on the synthesized and final netlists from four initial states (gatesim), and all of them passed.
 The statuses below name sign-off 05; sign-off 06 (release 1.0.1, the same RTL laid out again with the flow's own cell flips) ran the same bench and gatesim cases, and all of them passed, with setup met by 0.110 ns at the slow corner and hold by 0.050 ns at the fast corner, its worst hold path again an SRAM data input.
+Sign-off 09 (release 1.1, the same RTL with clock gates from synthesis and a new clock tree) ran the same cases, and all of them passed, with setup met by 0.121 ns at the slow corner and hold by 0.024 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -200,5 +201,5 @@ The statuses below name sign-off 05; sign-off 06 (release 1.0.1, the same RTL la
      - Synthesis puts a clock gate in place of every load enable of eight or more flops, each on the clock and the product of the enables of the RTL gate above it, so that no gate drives another, except where the enable depends on the gated flops themselves (20 gates over 1,186 flops).
        The tree's leaf buffers are ``sg13g2_buf_4`` without dummy loads, and each gate's clock pin moves up the tree or takes buffers until its registers meet the mean arrival of the ungated sinks.
        The RTL is unchanged.
-     - runs/power-01.rst; bench and gatesim, ``equiv`` and ``rtl``, the power goal and the own scan shift simulation in sign-off 08
-     - open: sign-off 08 drew 47.2 mW, its bench, gatesim, ``equiv``, ``rtl`` and own scan shift through all eight chains passed, and it failed ``rebuilt`` alone (its committed slow model came from a racing writer); the release run is still to be made
+     - runs/power-01.rst; bench and gatesim, ``equiv`` and ``rtl``, the power goal and the own scan shift simulation in sign-off 08 and sign-off 09
+     - closed in sign-off 09 (release 1.1): 47.2 mW against 49.2 mW, bench and gatesim cases, ``equiv``, ``rtl`` and the own scan shift through all eight chains passed, SIGNOFF PASS

@@ -351,6 +351,17 @@ A dash marks a figure that the run does not give.
      - 808,751
      - 47.2
      - signoff-08
+   * - sign-off 09 (release 1.1)
+     - b2f37ee
+     - whole sign-off, with ECO: SIGNOFF PASS, every stage equal to sign-off 08; SIGNOFF PASS with --release
+     - +0.009 (extracted, before the ECO); +0.121 after two rounds
+     - 0
+     - -0.064 (fast, before the ECO); +0.024 after two rounds
+     - 0
+     - 0
+     - 808,751
+     - 47.2
+     - signoff-09, signoff-08
 
 Three records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database), latency-01 (the timing simulation of the same database) and views-02 (the fast Liberty model of the 6f53b75 build).
 Latency-02 records a build that stopped at the latency check, and signoff-08 also the development builds of e67d801, f3d8537 and d010079.

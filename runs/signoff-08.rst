@@ -496,5 +496,5 @@ The final database holds 169 hold cells (111 from the tree stage, 57 from the EC
 Not done
 --------
 
-- No release run: ``rebuilt`` failed, so the release needs a clean build of b2f37ee or a later commit with the same flow.
+- No release run: ``rebuilt`` failed, and the release run is sign-off 09, the clean build of b2f37ee (runs/signoff-09.rst).
 - The development build's view reports were made across two make runs, one before and one after the reference registers were named, and were not made again in one run; the clean run's reports are those quoted above.
