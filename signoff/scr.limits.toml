@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# planned size of the statement of work: about 31,000 standard cells
+cells = 31000
 
 # core clock, 140 MHz, 3% setup uncertainty, 50 ps hold
 [[timing.clock]]
