@@ -4,6 +4,7 @@
     "rtl/scr_pkg.sv",
     "rtl/scr_sync.sv",
     "rtl/scr_reset_sync.sv",
+    "rtl/scr_reset_seen.sv",
     "rtl/scr_clock_gate.sv",
     "rtl/scr_hist_ram.sv",
     "rtl/scr_input.sv",

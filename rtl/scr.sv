@@ -121,7 +121,7 @@ module scr (
   logic [15:0]  odd_i;
   logic [15:0]  odd_q;
 
-  // reset synchronizers, each reset into both domains
+  // reset synchronizers, each reset in its own domain
   scr_reset_sync u_reset_core (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -136,18 +136,19 @@ module scr (
     .rst_sync_n (rst_ring_sync_n)
   );
 
-  scr_reset_sync u_reset_ring_in_core (
-    .clk        (clk),
-    .rst_n      (rst_ring_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (rst_ring_in_core_n)
+  // each reset as the other domain sees it, through that domain's clock at assertion and at release
+  scr_reset_seen u_reset_ring_in_core (
+    .clk         (clk),
+    .rst_n       (rst_core_sync_n),
+    .other_rst_n (rst_ring_n),
+    .seen_n      (rst_ring_in_core_n)
   );
 
-  scr_reset_sync u_reset_core_in_ring (
-    .clk        (clk_ring),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (rst_core_in_ring_n)
+  scr_reset_seen u_reset_core_in_ring (
+    .clk         (clk_ring),
+    .rst_n       (rst_ring_sync_n),
+    .other_rst_n (rst_n),
+    .seen_n      (rst_core_in_ring_n)
   );
 
   // input, positions and slots

@@ -457,9 +457,11 @@ module scr_loop
         gain_low <= table_gain1 * gain_error[7:0];
         gain_high <= $signed({1'b0, table_gain1}) * $signed(gain_error[12:8]);
       end
-      // gain times gain error, with the fixed part of the shift already applied
+      // gain times gain error times 5/8, with the fixed part of the shift already applied:
+      // 5 * (gain_high * 256 + gain_low) >>> 8 as one sum of four terms
       if (log_step == 4'd9)
-        gain_correction <= 24'(((29'(gain_high) <<< 8) + $signed(29'(gain_low))) >>> 5);
+        gain_correction <= 24'(((32'(gain_high) <<< 10) + (32'(gain_high) <<< 8)
+                                + $signed(32'(gain_low) << 2) + $signed(32'(gain_low))) >>> 8);
     end
   end
 

@@ -35,8 +35,6 @@ module scr_ring
   localparam logic [71:0] STATUS_DEFAULT = {15'd0, 1'b0, 8'd0, ENTRY0_GAIN, ENTRY0_PHASE, ENTRY0_SLOPE};
   localparam logic [5:0] PUBLISH_GAP = 6'd63;
 
-  logic        ring_link_rst_n;
-  logic        core_link_rst_n;
 
   logic        ring_live;
   logic        ring_live_delayed;
@@ -90,9 +88,11 @@ module scr_ring
   logic [71:0] status_snapshot;
   logic [71:0] status_word;
 
-  // handshake state clears while either side is in reset
-  assign ring_link_rst_n = rst_ring_n & rst_core_in_ring_n;
-  assign core_link_rst_n = rst_n & rst_ring_in_core_n;
+  // Handshake state clears while either side is in reset. Each side's own reset clears it at once; the other
+  // side's reset clears it synchronously, as that side's reset seen through this side's clock
+  // (rst_ring_in_core_n, rst_core_in_ring_n from scr_reset_seen), so no reset reaches a load enable here
+  // between clock edges. The flag synchronizers have one stage more than scr_reset_seen, so a receiver sees
+  // the sender's reset no later than any flag change that the reset makes, and ignores the flag from then on.
 
   // ring start
   // the delayed copy is set, not cleared, in reset so ring_start cannot glitch when reset asserts
@@ -145,12 +145,12 @@ module scr_ring
   // control flag, one extra toggle after any reset
   scr_sync u_sync_control_ready (
     .clk   (clk_ring),
-    .rst_n (ring_link_rst_n),
+    .rst_n (rst_ring_n),
     .d     (control_ready),
     .q     (control_ready_seen)
   );
 
-  assign control_toggle = control_ready_seen & (update_take | control_extra);
+  assign control_toggle = control_ready_seen & rst_core_in_ring_n & (update_take | control_extra);
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
@@ -160,8 +160,10 @@ module scr_ring
     end
   end
 
-  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      control_extra <= 1'b1;
+    end else if (!rst_core_in_ring_n) begin
       control_extra <= 1'b1;
     end else if (control_toggle) begin
       control_extra <= 1'b0;
@@ -169,15 +171,19 @@ module scr_ring
   end
 
   // status receiver
-  scr_sync u_sync_status_flag (
+  scr_sync #(.STAGES(3)) u_sync_status_flag (
     .clk   (clk_ring),
-    .rst_n (ring_link_rst_n),
+    .rst_n (rst_ring_n),
     .d     (status_flag),
     .q     (status_flag_sync)
   );
 
-  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      status_settle <= '0;
+      status_ready <= 1'b0;
+      status_last <= 1'b0;
+    end else if (!rst_core_in_ring_n) begin
       status_settle <= '0;
       status_ready <= 1'b0;
       status_last <= 1'b0;
@@ -192,7 +198,7 @@ module scr_ring
     end
   end
 
-  assign copy_load = status_ready & (status_flag_sync != status_last);
+  assign copy_load = status_ready & rst_core_in_ring_n & (status_flag_sync != status_last);
 
   scr_clock_gate u_gate_copy (
     .clk       (clk_ring),
@@ -227,15 +233,19 @@ module scr_ring
   assign core_start = core_live & ~core_live_delayed;
 
   // control receiver
-  scr_sync u_sync_control_flag (
+  scr_sync #(.STAGES(3)) u_sync_control_flag (
     .clk   (clk),
-    .rst_n (core_link_rst_n),
+    .rst_n (rst_n),
     .d     (control_flag),
     .q     (control_flag_sync)
   );
 
-  always_ff @(posedge clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_settle <= '0;
+      control_ready <= 1'b0;
+      control_last <= 1'b0;
+    end else if (!rst_ring_in_core_n) begin
       control_settle <= '0;
       control_ready <= 1'b0;
       control_last <= 1'b0;
@@ -250,7 +260,7 @@ module scr_ring
     end
   end
 
-  assign control_sample = control_ready & (control_flag_sync != control_last);
+  assign control_sample = control_ready & rst_ring_in_core_n & (control_flag_sync != control_last);
 
   scr_clock_gate u_gate_pending (
     .clk       (clk),
@@ -317,13 +327,13 @@ module scr_ring
   // so the word stays stable until the ring side has sampled it
   scr_sync u_sync_status_ready (
     .clk   (clk),
-    .rst_n (core_link_rst_n),
+    .rst_n (rst_n),
     .d     (status_ready),
     .q     (status_ready_seen)
   );
 
   assign status_request = sof_event | publish_pending;
-  assign publish_open = status_ready_seen & (publish_wait == 6'd0);
+  assign publish_open = status_ready_seen & rst_ring_in_core_n & (publish_wait == 6'd0);
   assign publish = status_request & publish_open;
   assign resend = status_extra & publish_open;
   assign status_toggle = publish | resend;
@@ -344,8 +354,10 @@ module scr_ring
     end
   end
 
-  always_ff @(posedge clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_extra <= 1'b1;
+    end else if (!rst_ring_in_core_n) begin
       status_extra <= 1'b1;
     end else if (status_toggle) begin
       status_extra <= 1'b0;

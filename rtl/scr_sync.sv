@@ -1,4 +1,6 @@
-module scr_sync (
+module scr_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -18,6 +20,21 @@ module scr_sync (
     end
   end
 
-  assign q = stage2;
+  // a third stage, where the receiver must see the sender's reset before any flag change that the reset makes
+  if (STAGES == 3) begin : third
+    logic stage3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3 <= 1'b0;
+      end else begin
+        stage3 <= stage2;
+      end
+    end
+
+    assign q = stage3;
+  end else begin : two
+    assign q = stage2;
+  end
 
 endmodule
