@@ -105,7 +105,7 @@ Sign-off 09 (release 1.1, the same RTL with clock gates from synthesis and a new
    * - DR-9
      - minor
      - A short frame 7 moved pair 0's start to 12 cycles before pair 14 finished, so the loop got 52 cycles and the RTL had no rule for it.
-     - A start that comes fewer than 128 cycles after the previous accepted start is dropped, and the pair waits one block.
+     - A start that comes fewer than 128 cycles after the previous start that was not dropped, valid or not, is dropped, and the pair waits one block.
        The loop writes at a fixed 184 cycles after the start.
      - ``frame_errors``
      - partly: ``frame_errors`` passes in the bench and gatesim of sign-off 05, and drops 37 starts, the first of them pair 14 after a short frame 6.

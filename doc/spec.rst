@@ -264,7 +264,7 @@ Correlator
 Adjacent pair q (0 to 14) compares the upper edge of subchannel q with the lower edge of subchannel q+1, bin 28+k against bin k for k = 0 to 3, over the 8 slots.
 Pair q starts at a fixed block position, and its start happens in C1 of the counted pair whose ``bpos`` equals it.
 That cycle is called ``t_start`` below.
-A start that comes fewer than 128 cycles after the previous accepted start is dropped, and the pair waits for the next block.
+A start that comes fewer than 128 cycles after the previous start that was not dropped, valid or not, is dropped, and the pair waits for the next block.
 
 .. list-table:: Correlator starts
    :header-rows: 1
@@ -383,7 +383,7 @@ The start is valid when both of these hold:
 - for the current slot, if ``pos`` >= 16q + 18 at the start (pair q's words were written in this frame) the slot is filling, and otherwise ``prev_good[w]`` = 1
 
 In the fixed schedule pairs 0 to 13 use the first test and pair 14 the second, as the table shows.
-After ``rst_n`` with correct frames from the first ``ch_sof`` on, the first valid start of every pair falls in the second block (frames 8 to 15).
+After ``rst_n`` with correct frames from the first ``ch_sof`` on, the first valid start of pair 7 falls in frame 7 and that of every other pair in the second block (frames 8 to 15), so every first write falls in the second block.
 
 Sums
 ----
@@ -487,12 +487,15 @@ Unless freeze is in force, the stored values of entry q+1 (``P1x``, ``S1x``, ``G
 
     P1x = (P1x - (e_p << (7 - kp))) mod 2^23
     S1x = clamp(S1x - (e_s << (7 - ks)), -2^22, 2^22 - 1)
-    G1x = clamp(G1x - ((G1 * e_g) >>> (5 + kg)), 128, 2^23 - 1)
+    G1x = clamp(G1x - ((5 * G1 * e_g) >>> (8 + kg)), 128, 2^23 - 1)
 
-The 7 fraction bits keep every shifted error, so the loops have no dead zone at any shift gain.
+The factor 5/8 is close to ln 2, so near settling an update at kg = 0 removes 0.90 of the gain error, and with a loop gain below 1 the chain of gain loops, in which entry q+1 follows entry q, settles at every kg.
+The 7 fraction bits keep every shifted phase and slope error.
+A positive gain error moves the entry only once 5 * G1 * e_g reaches 2^(8 + kg), which matters only for entry gains far below unity.
 The gain stays between 1 LSB and the top of U2.14.
 The three fields of an entry are written in the same cycle.
 With freeze the lock flags are still evaluated and the table holds.
+At kp = 0 or ks = 0 each block's measurement noise passes unfiltered into the entries and adds up along the chain, so the lock flags can drop again after lock.
 
 Cancellation
 ------------
