@@ -142,7 +142,9 @@ Every minimum delay is 0 ns.
    * - ``clk_ring``
      - in
      - 1
-     - ring clock, 50 ns, asynchronous to ``clk``
+     - ring clock, 50 ns while it runs, asynchronous to ``clk``.
+       It may be stopped, and may start after power-up.
+       Meanwhile the core runs on its control in force and the ring side holds, and the status copy is current again from the first publish after it runs.
    * - ``rst_ring_n``
      - in
      - 1
@@ -325,7 +327,7 @@ The table below gives when each field acts or is sampled.
 Control-apply rule
 ==================
 
-The core samples the shadow when its synchronized copy of the control flag changes, and the sampled word becomes pending.
+The core samples the shadow at the fourth ``clk`` edge after the control flag toggles, or the fifth when the toggle falls in the resolution window of the first synchronizer stage, and the sampled word becomes pending.
 A later sample replaces the pending word, ``alarm_clear`` included.
 At the end of C1 of the next valid pair with ``ch_sof`` = 1 (the cycle in which the input flops hold it), the pending word takes force.
 
@@ -368,18 +370,19 @@ After any reset the sender of each crossing makes one extra toggle once the rece
      - ``sw_*`` go to 0 at once and the pipeline is discarded.
        The table, the lock flags, the slots, the alarm, the frame error count and the frame synchronization return to their reset values, and the control in force returns to the default word.
        The ring keeps shifting, updating and capturing, and the shadow keeps its value.
-       The status copy and ``sts_*`` keep their last values while the core is in reset.
+       The status copy and ``sts_*`` keep their last values while the core is in reset, except that a status transfer already under way may complete (the copy either takes it or ignores it).
        After the reset the core samples the current shadow, which takes force at the first ``ch_sof`` after the sample, and the core's extra toggle sends the default status word to the copy (``sts_lock`` = 0, ``sts_alarm`` = 0), or a new snapshot if a frame start has requested a publish by then.
    * - ``rst_ring_n`` alone
      - ``ring_out`` and ``sts_*`` go to 0 at once, the segment clears and the status copy returns to the default status word.
        The shadow keeps its value during the reset and takes the default control word at its end.
-       The core keeps running with its control in force and ignores the control flag while the ring is in reset.
+       The core keeps running with its control in force, and a word already pending still takes force at the next ``ch_sof``.
+       The core ignores the control flag from the third or fourth ``clk`` edge after ``rst_ring_n`` asserts until after the ring reset ends.
        After the reset the core samples the default word, which takes force at the next ``ch_sof``, so the core's control returns to the defaults.
        The core's extra toggle sends the last published status to the copy, and the next frame start publishes a new one.
    * - both resets
      - Each domain returns to its defaults, and the extra toggles run after both resets have ended.
    * - a reset during a control transfer
-     - A sample of the shadow always gives a whole word, because the shadow never changes at a reset.
+     - A sample of the shadow always gives a whole word, because a reset never changes the shadow while the core can sample it.
        A transfer cut by the reset is either taken or dropped, and the extra toggle then sends the shadow as it stands, so the core ends with the current shadow.
    * - a reset during a status transfer
      - The copy either takes the transfer or ignores it, and the extra toggle then sends the status register as it stands.
@@ -404,7 +407,7 @@ Where requests meet
    * - ``ring_capture`` and a status copy load at one edge
      - The capture takes the copy from before the edge.
    * - ``ring_update`` in consecutive ring cycles, or during a control transfer
-     - Each is taken and sampled by the core, because the core samples the shadow within 4 ``clk`` cycles (28.6 ns) of a toggle, before the next ring edge can change it.
+     - Each is taken and sampled by the core, because the core samples the shadow by the control-apply rule, before the next ring edge can change it.
        The last pending word before a ``ch_sof`` takes force.
    * - two writes with different words before one ``ch_sof``
      - The later word replaces the pending one and takes force alone. An ``alarm_clear`` of the earlier word is lost unless the later word sets it too.
@@ -454,4 +457,4 @@ Where requests meet
    * - a valid gap at a subchannel boundary
      - The coefficient register keeps the previous subchannel's values until the j = 0 pair arrives, and the T - 3 rule counts cycles, gap included.
    * - ``scan_en`` or ``scan_mode`` at 1 during functional operation
-     - The block is then in test. With ``scan_en`` = 1 every flop loads its scan input and the clock gates are open, and with ``scan_mode`` = 1 the SRAMs are idle and the resets bypass their synchronizers.
+     - The block is then in test. With ``scan_en`` = 1 every flop loads its scan input and the clock gates are open, and with ``scan_mode`` = 1 the SRAMs are idle and each reset bypasses the synchronizer of its own domain.

@@ -56,9 +56,9 @@ A daisy-chained register ring on its own clock sets the loop gains and modes and
    * - ``scr_ring``
      - ``u_ring``
      - ring segment, control shadow, status copy, crossings
-   * - ``scr_sync``, ``scr_reset_sync``, ``scr_clock_gate``
+   * - ``scr_sync``, ``scr_reset_sync``, ``scr_reset_seen``, ``scr_clock_gate``
      -
-     - two-flop synchronizer, reset synchronizer, wrapper of ``sg13g2_slgcp_1``
+     - synchronizer of two or three flops, reset synchronizer, the other domain's reset seen through this domain's clock, wrapper of ``sg13g2_slgcp_1``
 
 Constants and the sizing parameter live in the package ``scr_pkg``.
 ``ROT_ITERATIONS`` sets the number of rotator iterations in the lanes.
@@ -90,16 +90,22 @@ The block has two modes for timing, ``func`` and ``shift``.
 
 ``rst_n`` resets the core domain and ``rst_ring_n`` the ring domain.
 Both are active low and asserted asynchronously.
-Each reset passes through an ``scr_reset_sync`` in its own domain and through a second one in the other domain.
+Each reset passes through an ``scr_reset_sync`` in its own domain.
 A reset synchronizer clears at once and releases after two rising edges of its clock.
 With ``scan_mode`` = 1 it passes the raw reset so that the flops stay controllable in test.
-Every flop has an asynchronous active-low reset from the synchronized reset of its domain, except the two crossing source registers (the control shadow and the core status register, see Clock domains and crossings).
+The other domain sees each reset through an ``scr_reset_seen`` on its own clock.
+Its first flop, a catch flop that the reset clears at once, catches a reset even while that clock is stopped, and two stages reset by the seeing domain's synchronized reset follow.
+Its output (``rst_ring_in_core_n`` in the core, ``rst_core_in_ring_n`` in the ring domain) changes only at edges of the seeing domain's clock.
+It falls at the second or third edge after the reset asserts and rises at the third or fourth edge after it ends.
+It is also 0 while the seeing domain is in its own reset, until the fourth or fifth edge after that reset ends.
+Every flop has an asynchronous active-low reset from the synchronized reset of its domain, except the catch flops, which the other domain's reset clears, and the two crossing source registers (the control shadow and the core status register, see Clock domains and crossings).
 
 The minimum length of each reset is 150 ns, which is 3 ``clk_ring`` cycles or 21 ``clk`` cycles.
-Every flop with a reset clears at assertion, so the length is set by the clocked logic that must see the reset in both domains.
-That logic is the reset synchronizers in both domains, the ready synchronizers, and the extra toggle that a sender may be waiting to make.
-Each of these is a two-flop chain, and each must hold its reset value through two rising edges of its own clock so that a waiting sender drops its ready level and starts again after the reset.
-At an unknown phase two ``clk_ring`` edges can take two periods, and one more period covers a release that falls in the resolution window of the first stage.
+Every flop with a reset clears at assertion, and a catch flop holds a reset of any length until the other clock samples it, so the length is set by the clocked logic that must see the reset in the other domain.
+A receiver drops its ready level at the edge after it sees the sender's reset, which is the third edge of its own clock after the assertion, or the fourth for an assertion in the resolution window of the first stage.
+The reset must last that long so that the sender's two-flop ready synchronizer, which the sender's own reset holds, finds the level dropped and the sender starts again after the reset.
+At an unknown phase three ``clk_ring`` edges can take three periods, and an assertion in the resolution window lies at an edge, so the fourth edge then comes three periods after it.
+The core's ready synchronizer first samples at the third ``clk`` edge after the reset ends at the earliest, which covers the resolution window.
 ``clk`` is seven times faster and never sets the length.
 
 While a domain is in reset its input ports take nothing and its outputs are 0.
@@ -720,14 +726,15 @@ Clock domains and crossings
 
 The ring segment, the shadow, the status copy and ``sts_*`` are clocked by ``clk_ring``.
 Everything else is clocked by ``clk``.
-Two transfers cross between them, each as held data with a toggle flag, and every flag and reset crosses through ``scr_sync`` (two flops).
+Two transfers cross between them, each as held data with a toggle flag.
+Each flag crosses through an ``scr_sync`` of three flops, each ready level through one of two flops, and each reset through an ``scr_reset_seen``.
 The two clocks are declared asynchronous to each other, and the held data are stable for longer than the flag takes to cross.
 
 Control, ring to core
 ---------------------
 
 At ``ring_update`` the shadow (32 bits) takes the control word and the control flag toggles.
-The core samples the shadow when its synchronized copy of the flag changes, and the sampled word takes force at the next frame start by the control-apply rule (Malachite-SCR interface specification, section Control-apply rule).
+The core samples the shadow when its synchronized copy of the flag changes, and the sampled word takes force at the next frame start, both by the control-apply rule (Malachite-SCR interface specification, section Control-apply rule).
 The new bypass is applied from the coefficient register load of the ``ch_sof`` pair, and the loop reads freeze, the shift gains and the power floor in its write cycle, so a control change never splits a subchannel or a table write.
 
 Status, core to ring
@@ -736,7 +743,7 @@ Status, core to ring
 The core publishes a snapshot of its status at every frame start.
 A publish loads the core status register (72 bits) and toggles the status flag at the same edge.
 Two toggles of the status flag are never less than 64 ``clk`` cycles apart, so the ring side sees every toggle, and a publish that would come sooner waits.
-The ring side loads the status copy from the status register when its synchronized copy of the flag changes, and ``sts_lock`` and ``sts_alarm`` are loaded from the same word at the same edge.
+The ring side loads the status copy from the status register at the fourth ``clk_ring`` edge after the status flag toggles, or the fifth when the toggle falls in the resolution window of the first synchronizer stage, and ``sts_lock`` and ``sts_alarm`` are loaded from the same word at the same edge.
 The publish cycle and the contents of a publish are given in the Malachite-SCR interface specification, section Status publishing.
 
 Resets across the crossings
@@ -744,12 +751,18 @@ Resets across the crossings
 
 The shadow and the core status register have no asynchronous reset.
 They hold their value through a reset and are loaded with their defaults synchronously when the reset of their own domain ends.
-A reset in the middle of a transfer therefore never changes data that the other domain is sampling.
+That reset asserts asynchronously and can meet a load edge, which can leave the word part-loaded.
+This is the one case where a reset reaches the load of a register that it does not reset, and no receiver samples such a word.
+The receiver ignores the flag from the moment it sees that reset, and the flag, which the same reset clears, changes next at the extra toggle, after the word has been reloaded with its default.
 
-A receiver ignores the flag and the data of a sender that is in reset, as seen through its own copy of the sender's reset.
-After its own reset ends, or after the sender's reset ends, a receiver waits 3 cycles of its clock for its flag synchronizer to settle.
+The handshake state of each side (a receiver's settle counter, ready level and last-seen flag, and a sender's extra-toggle flag) returns to its reset value at once at its own domain's reset and synchronously while the other domain's reset is seen.
+A receiver ignores the flag while it sees the sender in reset, as the seen level gates the load enables of the pending register and of the status copy, and a sender makes no toggle while it sees the receiver in reset.
+No reset of one domain thus reaches a load enable or a data input of a register in the other domain between that register's clock edges, other than the first stage of a synchronizer.
+A sender's reset clears its flag at once, and because the flag path has one stage more than ``scr_reset_seen``, a receiver sees the sender's reset no later than any flag change that the reset makes and never acts on such a change.
+
+Once it is out of its own reset and sees the sender out of reset, a receiver waits 3 cycles of its clock for its flag synchronizer to settle.
 It then takes the synchronized flag as its last-seen flag without acting on it and raises a ready level.
-The ready level crosses back to the sender through an ``scr_sync`` whose flops are held in reset while either side is in reset.
+The ready level crosses back to the sender through a two-flop ``scr_sync``, which only the sender's own reset resets.
 After any reset of either side, the sender makes exactly one extra toggle once it sees ready = 1, with its data stable and current.
 For the control path the extra toggle sends the shadow as it stands.
 A ``ring_update`` in the same cycle makes a single toggle that serves both.
@@ -758,7 +771,7 @@ A new reset of either side during this sequence starts it again.
 After any reset the core therefore holds the current shadow and the ring side the current status, whatever the history of toggles and the phase of the clocks.
 
 The sequence is complete within the bounds below, counted from the end of the later reset.
-Each synchronizer is counted at three edges of its clock (two stages and one edge for the first stage to resolve).
+Each synchronizer is counted at one edge more than its stages, for the first stage to resolve.
 
 .. list-table::
    :header-rows: 1
@@ -768,16 +781,16 @@ Each synchronizer is counted at three edges of its clock (two stages and one edg
      - Steps
      - Bound
    * - control
-     - release in the ring domain 3, ready synchronizer 3 and extra toggle 1 (``clk_ring`` edges), then flag synchronizer 3 and sample 1 (``clk`` edges).
-       The core side's release, settle and ready take 7 ``clk`` edges and fit within the release in the ring domain.
-     - 8 ``clk_ring`` cycles (400 ns) to pending
+     - release in the ring domain (``rst_core_in_ring_n``) 5 and extra toggle 1 (``clk_ring`` edges), then flag synchronizer 4 and sample 1 (``clk`` edges).
+       The core side's release, seen level, settle and ready take at most 9 ``clk`` edges, and the ring's ready synchronizer passes the ready level within the release in the ring domain.
+     - 7 ``clk_ring`` cycles (350 ns) to pending
    * - status
-     - release in the ring domain 3, settle 3 and ready 1 (``clk_ring`` edges), ready synchronizer 3, toggle 1 and up to 64 of spacing (``clk`` edges), then flag synchronizer 3, copy 1 and ``sts_*`` 1 (``clk_ring`` edges)
-     - 22 ``clk_ring`` cycles (1,100 ns) to ``sts_*``
+     - release in the ring domain (``rst_core_in_ring_n``) 5, settle and ready 3 (``clk_ring`` edges), ready synchronizer 3, toggle 1 and up to 64 of spacing (``clk`` edges), then flag synchronizer 4 and copy with ``sts_*`` 1 (``clk_ring`` edges)
+     - 23 ``clk_ring`` cycles (1,150 ns) to ``sts_*``
 
 The sequence also has a lower bound.
-The sender's ready synchronizer is held in reset until the release in its own domain, which takes two edges, and needs two more, so the extra toggle is made no earlier than the fifth edge of the sender's clock after the later reset ends.
-For the control path the core samples the shadow at the third ``clk`` edge after that toggle.
+A sender sees the end of a receiver's reset no earlier than the third edge of its clock after it, and its own reset holds its ready synchronizer at 0 until the fourth edge after that reset ends, so the extra toggle is made no earlier than the fourth edge of the sender's clock after the later reset ends.
+For the control path the core samples the shadow at the fourth ``clk`` edge after that toggle at the earliest.
 
 The pending control then takes force at the next ``ch_sof``.
 
