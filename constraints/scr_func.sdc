@@ -66,15 +66,16 @@ if {[info exists ::scan_control_free]} {
 }
 
 # resets
-# both resets assert asynchronously and are released through two-flop synchronizers in each clock domain,
-# so they carry a bound of one core period in place of a clocked budget
+# both resets assert asynchronously and are released through a two-flop synchronizer in their own domain, and
+# the other domain catches each in a flop that it resolves through two stages, so they carry a bound of one
+# core period in place of a clocked budget
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 # reset release is resynchronized, so no hold requirement applies at the port
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 
 # crossings between the core and the ring
-# clk and clk_ring are asynchronous and every path between them ends in a two-flop synchronizer or in a
-# register that loads held data on a synchronized flag, so each direction is bounded to one core period
+# clk and clk_ring are asynchronous and every path between them ends in a synchronizer or in a register
+# that loads held data on a synchronized flag, so each direction is bounded to one core period
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
 # hold has no meaning between asynchronous clocks, the synchronizers absorb any arrival

@@ -139,7 +139,7 @@ reason = "the status register is held while its flag crosses, and the ring side 
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through scr_reset_sync in both clock domains"
+reason = "each reset is asserted asynchronously and released through scr_reset_sync in its own domain, and the other domain sees it through scr_reset_seen, a catch flop that the raw reset clears and two stages on that domain's clock"
 
 [[crossing]]
 scheme = "other"
