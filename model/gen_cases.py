@@ -10,8 +10,8 @@ from dataclasses import dataclass, field
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scr_model import (CLOCK_FIRST_EDGE, CLOCK_PERIOD, CONTROL_WINDOW, ENTRY_DEFAULT, EXTRA_CONTROL_WINDOW,
-                       EXTRA_STATUS_WINDOW, LATENCY, RING_PERIOD, STATUS_READY_WINDOW, STATUS_WINDOW, Block, Control,
-                       core_time, first_core_edge_after)
+                       EXTRA_STATUS_WINDOW, LATENCY, RING_PERIOD, STATUS_READY_WINDOW, STATUS_WINDOW, SYNC_EDGES, Block,
+                       Control, core_time, first_core_edge_after)
 from scr_stimulus import (Impairment, Spectrum, common_slope_impairments, frame_pairs, random_impairments)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
@@ -39,10 +39,12 @@ FIRST_WRITE = 60
 PHASES_NS = (0.0, 6.2, 13.3, 19.9, 27.5, 33.3, 41.0, 48.8)
 
 # reset sweeps, in lines after the frame start of a publish and after the start of a control write.
-# The publish toggles at the edge that ends C1 (offset 2) and the copy is loaded within four ring cycles.
-# The update edge falls in lines 511 to 518, and the core samples three core cycles later.
-STATUS_OFFSETS = range(1, 33)
+# The publish toggles at the edge that ends C1 (offset 2) and the copy is loaded within five ring cycles.
+# The update edge falls in lines 511 to 518, and the core samples four or five core cycles later.
+# The ring side sees a core reset two or three ring cycles late, so core resets start that much earlier.
+STATUS_OFFSETS = range(1, 39)
 CONTROL_OFFSETS = range(500, 528)
+CORE_CONTROL_OFFSETS = range(490, 528)
 
 
 # timing rules, shared by the traffic emitter (predicted windows) and the check of a model run
@@ -103,7 +105,7 @@ def inside(time, intervals):
 def probe_problems(record, probes):
     # a probe is a frame start placed after a ring reset and before the earliest extra toggle the design
     # can make: the release takes two ring edges, the ready synchronizer is held in reset until then and
-    # takes two more, the toggle one more, and the core samples on its third edge after the toggle
+    # takes two more, the toggle one more, and the core samples on its fourth edge after the toggle
     problems = []
     for line in probes:
         releases = [time for time, domain, level, reset_line in record.reset_edges
@@ -112,7 +114,7 @@ def probe_problems(record, probes):
             problems.append(f'probe frame start of line {line} follows no reset')
             continue
         release = max(releases)
-        earliest = first_core_edge_after(release + 4 * RING_PERIOD) + 2
+        earliest = first_core_edge_after(release + 4 * RING_PERIOD) + SYNC_EDGES - 1
         if line + 1 >= earliest:
             problems.append(f'probe frame start of line {line} can meet the extra toggle of cycle {earliest}')
 
@@ -352,7 +354,7 @@ def schedule_ops(plan, first_sof, start, end, words):
     line = start
     placed = []
     for kind, word in words:
-        while line < end and not 40 <= (line - first_sof) % 256 <= 225:
+        while line < end and not 48 <= (line - first_sof) % 256 <= 225:
             line += 1
         if line >= end:
             break
@@ -658,7 +660,7 @@ def reset_scenarios(plan, timeline, domain, words):
 
     # reset after a publish has landed, status read in the first cycle after it
     sof = timeline.next_sof(max(timeline.sof + 256, timeline.ring_free - 60))
-    release = plan.reset(domain, sof + 50)
+    release = plan.reset(domain, sof + 58)
     timeline.op(release, 2)
     timeline.next_sof(release + SETTLE_LINES)
     timeline.frames(1)
@@ -722,9 +724,9 @@ def status_sweep(plan, timeline, domain, offsets):
 
 
 def control_sweep(plan, timeline, domain, offsets, make_word):
-    # minimum-length resets asserted in each cycle from a ring cycle before the update edge of a control
-    # write until the core has sampled the shadow at any phase, each released into the next write once
-    # the ring is free
+    # minimum-length resets asserted in each cycle from a ring cycle (three for a core reset) before the
+    # update edge of a control write until the core has sampled the shadow at any phase, each released into
+    # the next write once the ring is free
     line = max(timeline.ring_free, timeline.sof + 30)
     for step, offset in enumerate(offsets):
         timeline.op(line, 1, make_word(step))
@@ -779,7 +781,7 @@ def core_reset(seed):
                                               word(kp=1, ks=1, kg=1, table_index=2),
                                               word(kp=1, ks=1, kg=1, table_index=5, bypass=True)))
     status_sweep(plan, timeline, 'core', STATUS_OFFSETS)
-    control_sweep(plan, timeline, 'core', CONTROL_OFFSETS,
+    control_sweep(plan, timeline, 'core', CORE_CONTROL_OFFSETS,
                   lambda step: word(kp=1, ks=1, kg=1, table_index=step % 16, bypass=bool(step % 2)))
     release_sweep(plan, timeline, 'core', range(2, 6),
                   lambda turn: word(kp=1, ks=1, kg=1, table_index=4 + turn, bypass=True))

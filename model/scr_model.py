@@ -34,15 +34,18 @@ SEGMENT_BITS = 72
 # crossing windows, in ps from the update edge, the publish edge or the later reset release:
 # a transfer lands inside its window at any ring phase
 CONTROL_WINDOW = (0, 50000)
-STATUS_WINDOW = (0, 200000)
+STATUS_WINDOW = (0, 250000)
 EXTRA_CONTROL_WINDOW = (150000, 600000)
-EXTRA_STATUS_WINDOW = (250000, 1100000)
+EXTRA_STATUS_WINDOW = (350000, 1200000)
 STATUS_READY_WINDOW = (150000, 950000)
 
-# nominal crossing timing used for the expected values
+# nominal crossing timing used for the expected values. A flag toggle acts at the fourth edge of the
+# receiving clock after it. A domain sees the other's reset at its own second edge after the assertion
+# and acts on the crossings up to that edge.
 EXTRA_CONTROL_DELAY = 200000
-STATUS_READY_DELAY = 230000
-SYNC_EDGES = 3
+STATUS_READY_DELAY = 360000
+SYNC_EDGES = 4
+SEEN_EDGES = 2
 
 # snapshots are kept this long after the status link is ready, so the generator can show
 # that a publish held back by a reset takes the same value at any ready time
@@ -228,7 +231,7 @@ def loop_update(sums, entry_low, entry_high, control):
     gain_x, phase_x, slope_x = entry_high
     phase_x = (phase_x - (phase_error << (7 - control.kp))) & STORED_MASK
     slope_x = clamp(slope_x - (slope_error << (7 - control.ks)), *SLOPE_LIMITS)
-    gain_x = clamp(gain_x - ((gain1 * gain_error) >> (5 + control.kg)), *GAIN_LIMITS)
+    gain_x = clamp(gain_x - ((5 * gain1 * gain_error) >> (8 + control.kg)), *GAIN_LIMITS)
     return LoopResult(lock, (gain_x, phase_x, slope_x))
 
 
@@ -342,9 +345,12 @@ class Block:
         self.ring_ops = deque()
         self.ring_busy_until = -1
         self.watch_until = None
+        self.ring_reset_seen = None
+        self.extra_release = None
         self._reset_core()
         self._reset_ring()
-        self._cancel_crossings()
+        self._cancel_core_crossings()
+        self._cancel_ring_crossings()
 
     # reset state
 
@@ -376,14 +382,15 @@ class Block:
         self.segment = 0
         self.copy = STATUS_DEFAULT
 
-    def _cancel_crossings(self):
+    def _cancel_core_crossings(self):
         self.control_arrivals = {}
-        self.status_arrivals = {}
-        self.extra_control_edge = None
         self.status_ready_edge = None
-        self.extra_release = None
         self.status_ready = False
         self.resend_wanted = False
+
+    def _cancel_ring_crossings(self):
+        self.status_arrivals = {}
+        self.extra_control_edge = None
 
     # clocks
 
@@ -432,8 +439,14 @@ class Block:
             if not rst_n:
                 self._reset_core()
                 self.core_stages = (0, 0)
-                self._cancel_crossings()
+                self._cancel_core_crossings()
+                self.ring_reset_seen = None
+                self.extra_control_edge = None
                 self.watch_until = None
+
+                # the ring side loads the copy until it sees the reset
+                seen = self._first_ring_edge_after(time) + SEEN_EDGES
+                self.status_arrivals = {index: value for index, value in self.status_arrivals.items() if index < seen}
             elif self.ring_raw:
                 self._schedule_extra(time)
         if rst_ring_n != self.ring_raw:
@@ -442,8 +455,12 @@ class Block:
             if not rst_ring_n:
                 self._reset_ring()
                 self.ring_stages = (0, 0)
-                self._cancel_crossings()
+                self._cancel_ring_crossings()
                 self.watch_until = None
+
+                # the core acts on the crossings until it sees the reset
+                if self.core_raw:
+                    self.ring_reset_seen = first_core_edge_after(time) + SEEN_EDGES
             elif self.core_raw:
                 self._schedule_extra(time)
 
@@ -526,6 +543,9 @@ class Block:
 
     def _core_edge(self, cycle, valid, sof, sub, data):
         word = self.control_arrivals.pop(cycle, None)
+        if self.ring_reset_seen is not None and cycle + 1 >= self.ring_reset_seen:
+            self._cancel_core_crossings()
+            self.ring_reset_seen = None
         if self.core_stages[1] == 0:
             self.core_stages = (self.core_raw, self.core_stages[0])
             if self.core_stages[1]:

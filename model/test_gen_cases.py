@@ -51,11 +51,11 @@ class ProbeTests(unittest.TestCase):
 
     def test_probe_before_the_earliest_extra_toggle(self):
         record = release_record(1000, {cycle: 7 for cycle in range(900, 1300)})
-        self.assertEqual(probe_problems(record, {1029}), [])
+        self.assertEqual(probe_problems(record, {1030}), [])
 
     def test_probe_that_can_meet_the_extra_toggle(self):
         record = release_record(1000, {cycle: 7 for cycle in range(900, 1300)})
-        self.assertIn('can meet the extra toggle', probe_problems(record, {1030})[0])
+        self.assertIn('can meet the extra toggle', probe_problems(record, {1031})[0])
 
     def test_status_must_hold_while_the_publish_waits(self):
         snapshots = {cycle: 7 for cycle in range(900, 1300)}

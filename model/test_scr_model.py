@@ -184,8 +184,8 @@ class LoopTests(unittest.TestCase):
             gain, corrected_phase, corrected_slope = entry_values(result.entry)
             self.assertLessEqual(abs(wrapped(phase + corrected_phase)), 2)
             self.assertLessEqual(abs(slope + corrected_slope), 2)
-            # the gain moves linearly by half the log2 error at a gain shift of 1
-            expected = GAIN_ONE * (1 - math.log2(ratio) / 2)
+            # the gain moves linearly by 5/16 of the log2 error at a gain shift of 1
+            expected = GAIN_ONE * (1 - 5 * math.log2(ratio) / 16)
             self.assertLessEqual(abs(gain - expected), 3, (ratio, gain, expected))
 
     def test_power_floor(self):
@@ -213,6 +213,35 @@ class LoopTests(unittest.TestCase):
             if block == 0:
                 self.assertTrue(all(entry_values(entry)[2] < 0 for entry in table[1:]))
         self.assertLessEqual(abs(entry_values(table[15])[2] + 945), 4)
+
+
+    def test_gain_chain_at_shift_zero(self):
+        # steps of 0.5 to 3 dB at all 15 boundaries under the control word 0x00900001, first alone, then with
+        # phase steps up to half a turn and slope steps up to 0.003 turn per bin
+        control = Control.unpack(0x00900001)
+        for angles, blocks in ((False, 12), (True, 120)):
+            rng = random.Random(14)
+            sums = []
+            for q in range(15):
+                decibels = rng.uniform(0.5, 3.0) * rng.choice((-1, 1))
+                phase = rng.uniform(-TURN / 2, TURN / 2) if angles else 0
+                slope = rng.uniform(-0.003, 0.003) * TURN if angles else 0
+                sums.append(pair_sums(phase, slope, 1 << 34, round((1 << 34) * 10 ** (decibels / 10))))
+            table = [ENTRY_DEFAULT] * 16
+            locks = [False] * 15
+            for block in range(blocks):
+                for q in SCHEDULE:
+                    result = loop_update(sums[q], table[q], table[q + 1], control)
+                    locks[q] = result.lock
+                    if result.entry is not None:
+                        table[q + 1] = result.entry
+            gains = [entry_values(entry)[0] for entry in table]
+            with self.subTest(angles=angles):
+                self.assertTrue(all(locks), locks)
+                for q in range(15):
+                    residual = math.log2(gains[q + 1] / gains[q]) \
+                        + math.log2(sums[q].power_lower / sums[q].power_upper) / 2
+                    self.assertLess(abs(residual), 0.01, (q, gains))
 
 
 class BlockTests(unittest.TestCase):
@@ -296,20 +325,20 @@ class ReviewTests(unittest.TestCase):
     def test_dr2_gain_ratio(self):
         targets = [1, 1.5, 1, 3, 1, 2, 3, 1, 2 / 3, 1, 1 / 3, 1, 1.5, 2.25, 0.75, 2.25]
         impairments = [Impairment(1 / target) for target in targets]
-        block, steps = converged_run(impairments, Control(kp=0, ks=0, kg=1), blocks=16, level=2000.0)
+        block, steps = converged_run(impairments, Control(kp=0, ks=0, kg=1), blocks=36, level=2000.0)
         gains = [entry_values(entry)[0] / GAIN_ONE for entry in block.table]
         for s in range(1, 16):
             ratio = math.log2(gains[s] / gains[s - 1]) - math.log2(targets[s] / targets[s - 1])
             self.assertLess(abs(ratio), 0.01, (s, gains[s - 1:s + 1]))
 
-        # the chain settles from entry 1 upwards, about one entry per 0.7 blocks at a gain shift of 1
+        # the chain settles from entry 1 upwards, about one entry per two blocks at a gain shift of 1
         for s in range(1, 16):
             tolerance = 0.01 if s <= 8 else 0.03
             self.assertLess(abs(math.log2(gains[s] / targets[s])), tolerance, (s, gains[s], targets[s]))
 
     def test_dr7_muted_subchannel(self):
         impairments = random_impairments(random.Random(13))
-        block, steps = converged_run(impairments, Control(kp=0, ks=0, kg=1), blocks=16, silent=(5,))
+        block, steps = converged_run(impairments, Control(kp=0, ks=0, kg=1), blocks=28, silent=(5,))
         self.assertEqual(block.table[5], ENTRY_DEFAULT)
         self.assertEqual(block.table[6], ENTRY_DEFAULT)
         self.assertEqual(block.lock_flags >> 4 & 3, 0)
