@@ -11,8 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scr_model import (CLOCK_FIRST_EDGE, CLOCK_PERIOD, CONTROL_WINDOW, ENTRY_DEFAULT, EXTRA_CONTROL_WINDOW,
                        EXTRA_STATUS_WINDOW, LATENCY, RING_PERIOD, STATUS_READY_WINDOW, STATUS_WINDOW, SYNC_EDGES, Block,
-                       Control, core_time, first_core_edge_after)
-from scr_stimulus import (Impairment, Spectrum, common_slope_impairments, frame_pairs, random_impairments)
+                       Control, core_time, entry_values, first_core_edge_after)
+from scr_stimulus import (Impairment, Spectrum, chain_impairments, common_slope_impairments, frame_pairs,
+                          random_impairments)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
 
@@ -37,6 +38,12 @@ LEAD_PAIRS = 220
 # the first control write keeps clear of the bits a ring still in reset would drop
 FIRST_WRITE = 60
 PHASES_NS = (0.0, 6.2, 13.3, 19.9, 27.5, 33.3, 41.0, 48.8)
+
+# the chain of gain steps at a gain shift of 0 must hold all 15 lock flags and every boundary within
+# 0.01 octave of its step at the end of each of its last blocks
+CHAIN_BLOCKS = 81
+SETTLED_BLOCKS = 2
+RESIDUAL_OCTAVES = 0.01
 
 # reset sweeps, in lines after the frame start of a publish and after the start of a control write.
 # The publish toggles at the edge that ends C1 (offset 2) and the copy is loaded within five ring cycles.
@@ -211,6 +218,7 @@ class Plan:
     pinned: bool = False
     probes: set = field(default_factory=set)
     tail: int = 40
+    settle: object = None
 
     def op(self, line, kind, word=0):
         self.ops[line] = (kind, word)
@@ -846,8 +854,58 @@ def both_resets(seed):
     return plan
 
 
+def block_ends(record, impairments):
+    # lock flags and residual gain steps in octaves after each write of pair 7, the last pair of a block
+    table = [ENTRY_DEFAULT] * 16
+    locks = 0
+    ends = []
+    for cycle, pair, lock, entry in record.updates:
+        locks = locks | 1 << pair if lock else locks & ~(1 << pair)
+        if entry is not None:
+            table[pair + 1] = entry
+        if pair == 7:
+            gains = [entry_values(stored)[0] * impairment.gain for stored, impairment in zip(table, impairments)]
+            ends.append((cycle, locks, [math.log2(gains[q + 1] / gains[q]) for q in range(15)]))
+    return ends
+
+
+def settle_problems(record, impairments, first_sof):
+    ends = block_ends(record, impairments)
+    problems = []
+    if len(ends) < SETTLED_BLOCKS:
+        return [f'only {len(ends)} blocks'], 'no lock'
+    locked = [cycle for cycle, locks, residuals in ends if locks == 0x7FFF]
+    summary = 'no lock'
+    if locked:
+        summary = f'all 15 lock flags from the block end at {(locked[0] - first_sof) / 2048:.2f} blocks'
+    for cycle, locks, residuals in ends[-SETTLED_BLOCKS:]:
+        if locks != 0x7FFF:
+            problems.append(f'lock flags {locks:04x} at the block end of cycle {cycle}')
+        worst = max(range(15), key=lambda q: abs(residuals[q]))
+        if abs(residuals[worst]) >= RESIDUAL_OCTAVES:
+            problems.append(f'boundary {worst} off its gain step by {residuals[worst]:.4f} octave in cycle {cycle}')
+    return problems, summary
+
+
+def gain_chain_kg0(seed):
+    impairments = chain_impairments(random.Random(seed))
+    plan = Plan('gain_chain_kg0', seed, Spectrum(impairments, seed, noise=0.0), frames=8 * CHAIN_BLOCKS)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    plan.op(FIRST_WRITE, 1, word(floor=1, kg=0, kp=2, ks=2))
+
+    # a status read every 8 blocks shows the lock flags as the chain settles, and two more end the case
+    line = FIRST_WRITE + OP_SPACING
+    end = grid_line(first_sof, 8 * CHAIN_BLOCKS, 0)
+    for block in range(8, CHAIN_BLOCKS, 8):
+        line = schedule_ops(plan, first_sof, max(line, grid_line(first_sof, 8 * block, 0)), end, [(2, 0)])[-1]
+        line += OP_SPACING
+    schedule_ops(plan, first_sof, max(line, grid_line(first_sof, 8 * CHAIN_BLOCKS - 6, 0)), end, [(2, 0)] * 2)
+    plan.settle = lambda record: settle_problems(record, impairments, first_sof)
+    return plan
+
+
 CASES = [workload, common_slope, gain_ratio, muted, first_blocks, frame_errors, bypass_freeze, gaps, small_steps,
-         core_reset, ring_reset, both_resets]
+         core_reset, ring_reset, both_resets, gain_chain_kg0]
 
 
 # generation
@@ -942,9 +1000,15 @@ def main():
         for key, count in shift_steps(block.record).items():
             steps[key] = steps.get(key, 0) + count
         problems = check_run(block.record, plan.probes) + phase_problems(lines, block.record, plan.probes)
-        for problem in problems:
+        refusals, summary = plan.settle(block.record) if plan.settle else ([], None)
+        for problem in problems + refusals:
             print(f'{plan.name}: {problem}')
-        failed |= bool(problems)
+        if summary:
+            print(f'{plan.name}: {summary}')
+        failed |= bool(problems or refusals)
+        if refusals:
+            print(f'{plan.name}: not written')
+            continue
         path = write_case(plan, lines, outputs, arguments.directory)
         size = os.path.getsize(path)
         total_cycles += len(lines)

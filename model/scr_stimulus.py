@@ -21,6 +21,24 @@ def random_impairments(rng, gain_range=(0.6, 1.6), slope_range=400.0):
                        rng.uniform(-slope_range, slope_range)) for _ in range(16)]
 
 
+def chain_impairments(rng, bound_db=6.0):
+    # a random step at each boundary: 0.5 to 3 dB in amplitude, turned back where the level would move
+    # more than 6 dB from subchannel 0's, up to half a turn in phase and up to 0.003 turn per bin in slope
+    phase = rng.uniform(0, 65536)
+    slope = rng.uniform(-0.003, 0.003) * 65536
+    level = 0.0
+    impairments = [Impairment(1.0, phase, slope)]
+    for _ in range(15):
+        step = rng.uniform(0.5, 3.0) * rng.choice((-1, 1))
+        if abs(level + step) > bound_db:
+            step = -step
+        level += step
+        phase = (phase + 28 * slope + rng.uniform(-0.5, 0.5) * 65536) % 65536
+        slope += rng.uniform(-0.003, 0.003) * 65536
+        impairments.append(Impairment(10 ** (level / 20), phase, slope))
+    return impairments
+
+
 def common_slope_impairments(slope=328.0, offset=7000.0):
     impairments = [Impairment()]
     for s in range(1, 16):

@@ -4,8 +4,9 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import DRIVE_DELAY, probe_problems, shift_steps
-from scr_model import ENTRY_DEFAULT, Control, Record, core_time
+from gen_cases import DRIVE_DELAY, probe_problems, settle_problems, shift_steps
+from scr_model import ENTRY_DEFAULT, FRACTION_BITS, GAIN_ONE, Control, Record, core_time
+from scr_stimulus import Impairment
 
 
 def release_record(release_line, snapshots):
@@ -45,6 +46,40 @@ class ShiftStepTests(unittest.TestCase):
         record = Record()
         record.updates = [(40, 3, True, None)]
         self.assertEqual(sum(shift_steps(record).values()), 0)
+
+
+def chain_record(impairments, blocks, last_lock=True, last_gain=1.0):
+    # writes at the target gains, pair 7 last in each block as in the correlator schedule
+    _, phase, slope = ENTRY_DEFAULT
+    record = Record()
+    cycle = 0
+    for block in range(blocks):
+        for pair in [q for q in range(15) if q != 7] + [7]:
+            gain = GAIN_ONE * impairments[0].gain / impairments[pair + 1].gain
+            lock = True
+            if block == blocks - 1 and pair == 14:
+                gain *= last_gain
+                lock = last_lock
+            record.updates.append((cycle, pair, lock, (round(gain) << FRACTION_BITS, phase, slope)))
+            cycle += 100
+    return record
+
+
+class SettleTests(unittest.TestCase):
+    impairments = [Impairment(2 ** ((s % 5 - 2) / 4)) for s in range(16)]
+
+    def test_settled_chain(self):
+        problems, summary = settle_problems(chain_record(self.impairments, 3), self.impairments, 0)
+        self.assertEqual(problems, [])
+        self.assertIn('all 15 lock flags', summary)
+
+    def test_lock_flag_missing_in_the_last_block(self):
+        record = chain_record(self.impairments, 3, last_lock=False)
+        self.assertIn('lock flags 3fff', settle_problems(record, self.impairments, 0)[0][0])
+
+    def test_gain_step_off(self):
+        record = chain_record(self.impairments, 3, last_gain=1.02)
+        self.assertIn('boundary 14 off its gain step', settle_problems(record, self.impairments, 0)[0][0])
 
 
 class ProbeTests(unittest.TestCase):
