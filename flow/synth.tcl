@@ -16,7 +16,9 @@ hierarchy -check -top $::env(DESIGN)
 chformal -remove
 
 # generic synthesis
-synth -top $::env(DESIGN) -flatten -booth -noabc -extra-map +/choices/kogge-stone.v -run :check
+# Sklansky carry networks have the depth of Kogge-Stone ones and came out of ABC with 3,500 fewer cells, which
+# keeps the netlist within the size limit
+synth -top $::env(DESIGN) -flatten -booth -noabc -extra-map +/choices/sklansky.v -run :check
 opt_clean -purge
 
 # flops keep their register names, one bit each, to ease equivalence

@@ -16,7 +16,7 @@ hierarchy -check -top $::env(DESIGN)
 chformal -remove
 
 # the flow's synthesis with the hierarchy kept, so every cell stays in the module it came from
-synth -top $::env(DESIGN) -booth -noabc -extra-map +/choices/kogge-stone.v -run :check
+synth -top $::env(DESIGN) -booth -noabc -extra-map +/choices/sklansky.v -run :check
 opt_clean -purge
 
 splitnets
