@@ -64,8 +64,7 @@
       "+case=tests/cases/small_steps.vec",
       "+case=tests/cases/core_reset.vec +ring_phase_ns=38.3",
       "+case=tests/cases/ring_reset.vec +ring_phase_ns=1.9",
-      "+case=tests/cases/both_resets.vec +ring_phase_ns=26.1",
-      "+case=tests/cases/gain_chain_kg0.vec"
+      "+case=tests/cases/both_resets.vec +ring_phase_ns=26.1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,10 +40,12 @@ FIRST_WRITE = 60
 PHASES_NS = (0.0, 6.2, 13.3, 19.9, 27.5, 33.3, 41.0, 48.8)
 
 # the chain of gain steps at a gain shift of 0 must hold all 15 lock flags and every boundary within
-# 0.01 octave of its step at the end of each of its last blocks
+# 0.01 octave of its step at the end of each of its last blocks before the gain ratios
 CHAIN_BLOCKS = 81
+CHAIN_SEED = 13
 SETTLED_BLOCKS = 2
 RESIDUAL_OCTAVES = 0.01
+RATIO_FRAMES = 72
 
 # reset sweeps, in lines after the frame start of a publish and after the start of a control write.
 # The publish toggles at the edge that ends C1 (offset 2) and the copy is loaded within five ring cycles.
@@ -484,19 +486,84 @@ def common_slope(seed):
     return plan
 
 
+def block_ends(record, impairments):
+    # lock flags and residual gain steps in octaves after each write of pair 7, the last pair of a block
+    table = [ENTRY_DEFAULT] * 16
+    locks = 0
+    ends = []
+    for cycle, pair, lock, entry in record.updates:
+        locks = locks | 1 << pair if lock else locks & ~(1 << pair)
+        if entry is not None:
+            table[pair + 1] = entry
+        if pair == 7:
+            gains = [entry_values(stored)[0] * impairment.gain for stored, impairment in zip(table, impairments)]
+            ends.append((cycle, locks, [math.log2(gains[q + 1] / gains[q]) for q in range(15)]))
+    return ends
+
+
+def settle_problems(record, impairments, first_sof, end=math.inf):
+    ends = [block for block in block_ends(record, impairments) if block[0] < end]
+    problems = []
+    if len(ends) < SETTLED_BLOCKS:
+        return [f'only {len(ends)} blocks'], 'no lock'
+    locked = [cycle for cycle, locks, residuals in ends if locks == 0x7FFF]
+    summary = 'no lock'
+    if locked:
+        summary = f'all 15 lock flags from the block end at {(locked[0] - first_sof) / 2048:.2f} blocks'
+    for cycle, locks, residuals in ends[-SETTLED_BLOCKS:]:
+        if locks != 0x7FFF:
+            problems.append(f'lock flags {locks:04x} at the block end of cycle {cycle}')
+        worst = max(range(15), key=lambda q: abs(residuals[q]))
+        if abs(residuals[worst]) >= RESIDUAL_OCTAVES:
+            problems.append(f'boundary {worst} off its gain step by {residuals[worst]:.4f} octave in cycle {cycle}')
+    return problems, summary
+
+
 def gain_ratio(seed):
+    # the chain of gain steps at a gain shift of 0 from both resets, then gain ratios up to 3 at a gain shift of 1
+    steps = chain_impairments(random.Random(CHAIN_SEED))
+    plan = Plan('gain_ratio', seed, Spectrum(steps, CHAIN_SEED, noise=0.0), frames=8 * CHAIN_BLOCKS + RATIO_FRAMES)
+    first_sof = LEAD_LINES + LEAD_PAIRS
+    ratio_sof = grid_line(first_sof, 8 * CHAIN_BLOCKS, 0)
+    plan.op(FIRST_WRITE, 1, word(floor=1, kg=0, kp=2, ks=2))
+
+    # a status read every 8 blocks shows the lock flags as the chain settles, and two more end the chain
+    line = FIRST_WRITE + OP_SPACING
+    for block in range(8, CHAIN_BLOCKS - 1, 8):
+        line = schedule_ops(plan, first_sof, max(line, grid_line(first_sof, 8 * block, 0)), ratio_sof, [(2, 0)])[-1]
+        line += OP_SPACING
+    line = schedule_ops(plan, first_sof, max(line, grid_line(first_sof, 8 * CHAIN_BLOCKS - 8, 0)), ratio_sof,
+                        [(2, 0)] * 2)[-1]
+
+    # the ratio word is sampled in the last frame of the chain, so it applies from the first frame of the ratios
+    write = ratio_sof - 600
+    if write < line + OP_SPACING:
+        raise ValueError(f'{plan.name}: the ratio word overlaps the last status read of the chain')
+    ratio_word = word(kp=0, ks=0, kg=1, table_index=3)
+    plan.op(write, 1, ratio_word)
     targets = [1, 1.5, 1, 3, 1, 2, 3, 1, 2 / 3, 1, 1 / 3, 1, 1.5, 2.25, 0.75, 2.25]
     rng = random.Random(seed)
     impairments = [Impairment(1 / target, rng.uniform(0, 65536), rng.uniform(-100, 100)) for target in targets]
-    plan = Plan('gain_ratio', seed, Spectrum(impairments, seed, level=2000.0, noise=0.002), frames=72)
-    plan.shapes[44] = edge_words(seed)
-    plan.shapes[45] = edge_words(seed + 1)
-    first_sof = LEAD_LINES + LEAD_PAIRS
-    plan.op(FIRST_WRITE, 1, word(kp=0, ks=0, kg=1, table_index=3))
+    ratios = Spectrum(impairments, seed, level=2000.0, noise=0.002)
+    for frame in range(RATIO_FRAMES):
+        plan.shapes[8 * CHAIN_BLOCKS + frame] = other_spectrum(ratios)
+    plan.shapes[8 * CHAIN_BLOCKS + 44] = chain(other_spectrum(ratios), edge_words(seed))
+    plan.shapes[8 * CHAIN_BLOCKS + 45] = chain(other_spectrum(ratios), edge_words(seed + 1))
     ops = []
     for index in (3, 6, 1, 13, 15, 10):
         ops += [(2, 0), (2, 0), (1, word(kp=0, ks=0, kg=1, table_index=index))]
-    schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 72 - 600, ops + [(2, 0)] * 8)
+    schedule_ops(plan, first_sof, write + OP_SPACING, grid_line(ratio_sof, RATIO_FRAMES, 0) - 600,
+                 ops + [(2, 0)] * 8)
+
+    def settle(record, starts):
+        end = starts[8 * CHAIN_BLOCKS]
+        problems, summary = settle_problems(record, steps, starts[0], end)
+        # the core takes the frame start of line end at the edge that ends that line
+        if (end + 1, ratio_word) not in record.controls:
+            problems.append(f'the ratio word does not apply at the frame start of line {end}')
+        return problems, summary
+
+    plan.settle = settle
     return plan
 
 
@@ -854,58 +921,8 @@ def both_resets(seed):
     return plan
 
 
-def block_ends(record, impairments):
-    # lock flags and residual gain steps in octaves after each write of pair 7, the last pair of a block
-    table = [ENTRY_DEFAULT] * 16
-    locks = 0
-    ends = []
-    for cycle, pair, lock, entry in record.updates:
-        locks = locks | 1 << pair if lock else locks & ~(1 << pair)
-        if entry is not None:
-            table[pair + 1] = entry
-        if pair == 7:
-            gains = [entry_values(stored)[0] * impairment.gain for stored, impairment in zip(table, impairments)]
-            ends.append((cycle, locks, [math.log2(gains[q + 1] / gains[q]) for q in range(15)]))
-    return ends
-
-
-def settle_problems(record, impairments, first_sof):
-    ends = block_ends(record, impairments)
-    problems = []
-    if len(ends) < SETTLED_BLOCKS:
-        return [f'only {len(ends)} blocks'], 'no lock'
-    locked = [cycle for cycle, locks, residuals in ends if locks == 0x7FFF]
-    summary = 'no lock'
-    if locked:
-        summary = f'all 15 lock flags from the block end at {(locked[0] - first_sof) / 2048:.2f} blocks'
-    for cycle, locks, residuals in ends[-SETTLED_BLOCKS:]:
-        if locks != 0x7FFF:
-            problems.append(f'lock flags {locks:04x} at the block end of cycle {cycle}')
-        worst = max(range(15), key=lambda q: abs(residuals[q]))
-        if abs(residuals[worst]) >= RESIDUAL_OCTAVES:
-            problems.append(f'boundary {worst} off its gain step by {residuals[worst]:.4f} octave in cycle {cycle}')
-    return problems, summary
-
-
-def gain_chain_kg0(seed):
-    impairments = chain_impairments(random.Random(seed))
-    plan = Plan('gain_chain_kg0', seed, Spectrum(impairments, seed, noise=0.0), frames=8 * CHAIN_BLOCKS)
-    first_sof = LEAD_LINES + LEAD_PAIRS
-    plan.op(FIRST_WRITE, 1, word(floor=1, kg=0, kp=2, ks=2))
-
-    # a status read every 8 blocks shows the lock flags as the chain settles, and two more end the case
-    line = FIRST_WRITE + OP_SPACING
-    end = grid_line(first_sof, 8 * CHAIN_BLOCKS, 0)
-    for block in range(8, CHAIN_BLOCKS, 8):
-        line = schedule_ops(plan, first_sof, max(line, grid_line(first_sof, 8 * block, 0)), end, [(2, 0)])[-1]
-        line += OP_SPACING
-    schedule_ops(plan, first_sof, max(line, grid_line(first_sof, 8 * CHAIN_BLOCKS - 6, 0)), end, [(2, 0)] * 2)
-    plan.settle = lambda record: settle_problems(record, impairments, first_sof)
-    return plan
-
-
 CASES = [workload, common_slope, gain_ratio, muted, first_blocks, frame_errors, bypass_freeze, gaps, small_steps,
-         core_reset, ring_reset, both_resets, gain_chain_kg0]
+         core_reset, ring_reset, both_resets]
 
 
 # generation
@@ -1000,7 +1017,7 @@ def main():
         for key, count in shift_steps(block.record).items():
             steps[key] = steps.get(key, 0) + count
         problems = check_run(block.record, plan.probes) + phase_problems(lines, block.record, plan.probes)
-        refusals, summary = plan.settle(block.record) if plan.settle else ([], None)
+        refusals, summary = plan.settle(block.record, emitter.sof_lines) if plan.settle else ([], None)
         for problem in problems + refusals:
             print(f'{plan.name}: {problem}')
         if summary:

@@ -81,6 +81,11 @@ class SettleTests(unittest.TestCase):
         record = chain_record(self.impairments, 3, last_gain=1.02)
         self.assertIn('boundary 14 off its gain step', settle_problems(record, self.impairments, 0)[0][0])
 
+    def test_blocks_after_the_end_are_not_judged(self):
+        record = chain_record(self.impairments, 3, last_gain=1.02)
+        end = record.updates[-1][0]
+        self.assertEqual(settle_problems(record, self.impairments, 0, end)[0], [])
+
 
 class ProbeTests(unittest.TestCase):
 
