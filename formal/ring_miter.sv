@@ -63,9 +63,10 @@ module ring_miter
 
   `SAME(ring_live) `SAME(ring_live_delayed) `SAME(segment) `SAME(shadow) `SAME(control_flag) `SAME(control_extra)
   `SAME(u_sync_control_ready.stage1) `SAME(u_sync_control_ready.stage2) `SAME(u_sync_status_flag.stage1)
-  `SAME(u_sync_status_flag.stage2) `SAME(status_settle) `SAME(status_ready) `SAME(status_last) `SAME(status_copy)
-  `SAME(sts_lock) `SAME(sts_alarm) `SAME(u_gate_shadow.u_icg.enable) `SAME(u_gate_copy.u_icg.enable) `SAME(core_live)
-  `SAME(core_live_delayed) `SAME(u_sync_control_flag.stage1) `SAME(u_sync_control_flag.stage2) `SAME(control_ready)
+  `SAME(u_sync_status_flag.stage2) `SAME(u_sync_status_flag.third.stage3) `SAME(status_settle) `SAME(status_ready)
+  `SAME(status_last) `SAME(status_copy) `SAME(sts_lock) `SAME(sts_alarm) `SAME(u_gate_shadow.u_icg.enable)
+  `SAME(u_gate_copy.u_icg.enable) `SAME(core_live) `SAME(core_live_delayed) `SAME(u_sync_control_flag.stage1)
+  `SAME(u_sync_control_flag.stage2) `SAME(u_sync_control_flag.third.stage3) `SAME(control_ready)
   `SAME(control_last) `SAME(pending) `SAME(pending_valid) `SAME(ctrl_floor) `SAME(ctrl_kg) `SAME(ctrl_kp)
   `SAME(ctrl_ks) `SAME(ctrl_freeze) `SAME(ctrl_bypass) `SAME(ctrl_index) `SAME(u_sync_status_ready.stage1)
   `SAME(u_sync_status_ready.stage2) `SAME(publish_pending) `SAME(publish_wait) `SAME(status_flag) `SAME(status_extra)
