@@ -6,6 +6,7 @@ The plan was reviewed against the statement of work before design work began, an
 Each finding below is a fault shown with a worked case.
 DR-1 to DR-12 come from the first review and DR-13 to DR-17 from the second.
 DR-18 records a later change of the lane pipeline, made after the first full placement, and DR-19 the clock gating and clock tree of release 1.1, made to bring the power down by 10%.
+DR-20 and DR-21 record two faults of the release 1.1 RTL and their repairs.
 The fix column gives the rule as it stands in the Malachite-SCR specification.
 The last two columns name the test or run that covers the fix and what that run showed.
 Bench runs are named by their case file in ``tests/cases``.
@@ -172,7 +173,7 @@ Sign-off 09 (release 1.1, the same RTL with clock gates from synthesis and a new
      - serious
      - The shifted loop errors were cut to whole table LSBs.
        With a shift gain of k an error below 2^k LSB gave no update, so a loop stopped short by up to 2^k - 1 LSB (at k = 7 a slope error of 127 LSB per bin, about 22 degrees at bin 31).
-     - Each table value carries 7 fraction bits below its 16-bit value, so every shift from 0 to 7 keeps the whole error.
+     - Each table value carries 7 fraction bits below its 16-bit value, so every shift from 0 to 7 keeps the whole phase and slope error, and a gain error moves the entry once 5 * G1 * e_g reaches 2^(8 + kg).
      - ``small_steps``
      - passes: ``small_steps`` passes in the bench and gatesim of sign-off 05; it runs at shift gains of 6 and then under four control words that put every shift value from 0 to 7 on each loop, each value with 14 or more nonzero loop steps.
    * - DR-17
@@ -203,3 +204,20 @@ Sign-off 09 (release 1.1, the same RTL with clock gates from synthesis and a new
        The RTL is unchanged.
      - runs/power-01.rst; bench and gatesim, ``equiv`` and ``rtl``, the power goal and the own scan shift simulation in sign-off 08 and sign-off 09
      - closed in sign-off 09 (release 1.1): 47.2 mW against 49.2 mW, bench and gatesim cases, ``equiv``, ``rtl`` and the own scan shift through all eight chains passed, SIGNOFF PASS
+   * - DR-20
+     - serious
+     - The gain update ``G1x - ((G1 * e_g) >>> (5 + kg))`` changes the gain by the fraction e_g / 2^(12 + kg), so near settling its loop gain is 1 / ln 2 = 1.44 at kg = 0.
+       Entry q+1 follows entry q, which moves in the same block, and the chain amplified an alternating error by 2.6 at each boundary.
+       With gain steps of 0.5 to 3 dB at all 15 boundaries, control word 0x00900001 and no noise, ``sts_lock`` never rose in 250 blocks, and entries 11 to 15 fell to gains of 1 to 80 LSB where the steps needed about 15,000.
+     - The gain step is scaled by 5/8, close to ln 2: ``G1x - ((5 * G1 * e_g) >>> (8 + kg))``, a loop gain of 0.90 near settling at kg = 0.
+     - ``gain_ratio``, the model's unit test of a 15-step chain at kg = 0
+     - STATUS_DR20
+   * - DR-21
+     - moderate
+     - Each domain's handshake logic took the other domain's reset through a reset synchronizer that cleared at once, so that reset reached the load enables of the pending register, the status copy and the core status register, and the data input of ``pending_valid``, between their clock edges.
+       A reset inside the setup window of such a load could give a runt gated clock and a word that mixes the old and the new one, which then took force (control) or reached ``sts_*`` (status).
+     - Each domain sees the other's reset through ``scr_reset_seen`` on its own clock, a catch flop and two stages, and its handshake state clears synchronously.
+       A receiver ignores the flag while it sees the sender in reset, and a sender makes no toggle while it sees the receiver in reset.
+       The flag synchronizers have three stages, so a receiver sees the sender's reset no later than any flag change that the reset makes.
+     - ``core_reset``, ``ring_reset``, ``both_resets``, the crossing check
+     - STATUS_DR21

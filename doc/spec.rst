@@ -831,7 +831,7 @@ The floorplan script takes the core from its settings, and the floorplan check f
 Size
 ----
 
-The plan estimated the cells by unit as below.
+The statement of work sizes the block at about 31,000 standard cells plus the four SRAMs, placed, and the plan estimated the cells by unit as below.
 
 .. list-table:: Size estimate of the plan
    :header-rows: 1
@@ -864,16 +864,15 @@ The plan estimated the cells by unit as below.
 
 At 64 um2 per scan flop and about 10 um2 per other cell, the plan put the cells at about 0.49 mm2 and the core at about 1,640 x 1,025 um.
 
-Synthesis gives far more.
-The first synthesis (commit e053097, ``ROT_ITERATIONS`` = 12, the lowest accepted value and so the one nearest the plan) had 49,016 cells without the mapper's buffers and 4,103 flops.
-At the frozen RTL (commit 3ae13b2) the netlist has 48,765 cells without the mapper's buffers (100,290 with them) and 4,568 flops, from the run of placement 04, and the size check of sign-off 02 counts 48,760 logic cells with buffers, ties and SRAMs aside.
-The planned size is therefore corrected to about 49,000 cells and 4,600 flops, with the four SRAMs.
+Synthesis gives more.
+The synthesized netlist of the RTL (commit 2d69ebf) has 43,752 logic cells with buffers, ties and SRAMs aside, and 4,577 flops.
+Sign-off's size check allows 1.5 times the 31,000 cells, 46,500 logic cells, and the placed block of sign-off SIGNOFF_RUN has PLACED_CELLS cells.
 
-The flat netlist does not say which unit a gate belongs to, so the split by unit comes from a synthesis of the frozen RTL with the hierarchy kept (``scripts/unit_size.tcl``).
-It maps each unit to the kit's cells as the flow does, but without optimizing across unit boundaries, so its total is 17.7% above the flat count.
+The flat netlist does not say which unit a gate belongs to, so the split by unit comes from a synthesis of the RTL with the hierarchy kept (``scripts/unit_size.tcl``).
+It maps each unit to the kit's cells as the flow does, but without optimizing across unit boundaries, so its total is 17.9% above the flat count.
 Flattening removes 157 flops, 83 of them in lane 1, mostly its tag pipeline, which drives no port, and its pass and bin flags, which repeat those of lane 0.
 
-.. list-table:: Size by unit (hierarchical synthesis of commit 3ae13b2, cells without buffers and ties)
+.. list-table:: Size by unit (hierarchical synthesis of commit d6676e3, cells without buffers and ties)
    :header-rows: 1
    :widths: 28 12 12 12 12 24
 
@@ -887,8 +886,8 @@ Flattening removes 157 flops, 83 of them in lane 1, mostly its tag pipeline, whi
      - 140
      - 207
      - 900
-     - 995
-     - 17,091
+     - 978
+     - 16,935
    * - SRAM wrappers (read-data flops)
      -
      - 128
@@ -899,49 +898,50 @@ Flattening removes 157 flops, 83 of them in lane 1, mostly its tag pipeline, whi
      - 650
      - 818
      - 6,500
-     - 11,099
-     - 131,870
+     - 10,687
+     - 128,627
    * - loop unit
      - 350
-     - 758
+     - 763
      - 3,500
-     - 12,852
-     - 144,207
+     - 12,011
+     - 140,081
    * - table
      - 900
      - 1,180
      - 2,500
-     - 6,867
-     - 109,989
+     - 6,747
+     - 108,517
    * - two lanes
      - 1,300
      - 1,282
      - 14,000
-     - 24,569
-     - 279,653
+     - 20,127
+     - 245,194
    * - ring and crossings
      - 250
-     - 352
+     - 356
      - 1,000
-     - 869
-     - 21,760
+     - 876
+     - 22,264
    * - total
      - 3,600
-     - 4,725
+     - 4,734
      - 28,000 to 31,000
-     - 57,395
-     - 710,986
+     - 51,570
+     - 668,033
 
 The input, capture and ring units are near the plan, and the excess lies in four units.
 
-- The two lanes have the planned flops but 1.75 times the planned cells.
+- The two lanes have the planned flops but 1.44 times the planned cells.
   Each holds two 16 x 16 gain multipliers, the slope product, 24 carry-propagate adds in the rotator with its direction path, and the rounding, all mapped for delay at the core period.
-- The correlator's two product-sum units take 3,214 cells each, and its accumulators of 8 cross sums (36 bits) and 2 powers (37 bits) with the Booth operand registers take the other 4,671.
-- The loop unit has twice the planned flops and 3.7 times the planned cells.
-  Beside the log2 (1,269 cells), it holds the 36-bit normalization shifters and the iteration shifters of the vectoring CORDIC, two 34-bit products for the phase and slope steps, the gain product, the copies of entries q and q+1, and the 23-bit updates with their clamps.
+- The correlator's two product-sum units take 3,214 cells each, and its accumulators of 8 cross sums (36 bits) and 2 powers (37 bits) with the Booth operand registers take the other 4,259.
+- The loop unit has twice the planned flops and 3.4 times the planned cells.
+  Beside the log2 (1,212 cells), it holds the 36-bit normalization shifters and the iteration shifters of the vectoring CORDIC, two 34-bit products for the phase and slope steps, the gain product, the copies of entries q and q+1, and the 23-bit updates with their clamps.
 - The table has 1,035 entry flops and 145 flops of prefetch and coefficient register, and its cells are three 16-to-1 read ports (117 bits for the loop, 48 for the status and 48 for the prefetch) and the gain compensation product.
 
-Synthesis maps every adder as a Kogge-Stone prefix tree and every multiplier with Booth recoding, which spends cells to meet the period.
+Synthesis maps every carry network as a Sklansky prefix tree and every multiplier with Booth recoding, which spends cells to meet the period.
+Sklansky trees have the depth of Kogge-Stone trees, and came out of ABC with about 3,500 fewer cells.
 The combinational cells of the final database average 9.6 um2, close to the plan's 10 um2, so the area follows the count.
 
 The flow then adds cells for ties, repair, hold and the clock trees, and replaces every flop with a scan flop.
