@@ -866,7 +866,7 @@ At 64 um2 per scan flop and about 10 um2 per other cell, the plan put the cells 
 
 Synthesis gives more.
 The synthesized netlist of the RTL (commit 2d69ebf) has 43,752 logic cells with buffers, ties and SRAMs aside, and 4,577 flops.
-Sign-off's size check allows 1.5 times the 31,000 cells, 46,500 logic cells, and the placed block of sign-off SIGNOFF_RUN has PLACED_CELLS cells.
+Sign-off's size check allows 1.5 times the 31,000 cells, 46,500 logic cells, and the placed block of sign-off 10 has 54,832 cells.
 
 The flat netlist does not say which unit a gate belongs to, so the split by unit comes from a synthesis of the RTL with the hierarchy kept (``scripts/unit_size.tcl``).
 It maps each unit to the kit's cells as the flow does, but without optimizing across unit boundaries, so its total is 17.9% above the flat count.
@@ -942,12 +942,12 @@ The input, capture and ring units are near the plan, and the excess lies in four
 
 Synthesis maps every carry network as a Sklansky prefix tree and every multiplier with Booth recoding, which spends cells to meet the period.
 Sklansky trees have the depth of Kogge-Stone trees, and came out of ABC with about 3,500 fewer cells.
-The combinational cells of the final database average 9.6 um2, close to the plan's 10 um2, so the area follows the count.
+The combinational cells of the final database average 9.9 um2, close to the plan's 10 um2, so the area follows the count.
 
 The flow then adds cells for ties, repair, hold and the clock trees, and replaces every flop with a scan flop.
-The split below is taken from the final database of sign-off 08 (release 1.1) by instance name and master (``make placed-area STAGE=6_final``, ``scripts/placed_area.tcl``).
+The split below is taken from the final database of sign-off 10 by instance name and master (``make placed-area STAGE=6_final``, ``scripts/placed_area.tcl``).
 
-.. list-table:: Placed area (final database of sign-off 08)
+.. list-table:: Placed area (final database of sign-off 10)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -956,12 +956,12 @@ The split below is taken from the final database of sign-off 08 (release 1.1) by
      - Area (um2)
      - Core share
    * - logic (combinational cells from synthesis)
-     - 42,246
-     - 403,895
-     - 19.2%
-   * - scan flops, with 16 register clones
-     - 4,584
-     - 291,102
+     - 39,133
+     - 386,790
+     - 18.4%
+   * - scan flops, with 18 register clones
+     - 4,595
+     - 291,801
      - 13.9%
    * - clock gates
      - 42
@@ -972,45 +972,45 @@ The split below is taken from the final database of sign-off 08 (release 1.1) by
      - 8,187
      - 0.4%
    * - repair buffers (design and setup repair)
-     - 7,097
-     - 58,150
-     - 2.8%
+     - 6,760
+     - 56,025
+     - 2.7%
    * - hold cells
-     - 169
-     - 2,758
+     - 175
+     - 2,856
      - 0.1%
    * - scan enable tree buffers
-     - 664
-     - 6,595
+     - 665
+     - 6,604
      - 0.3%
    * - SRAM output buffers
      - 128
      - 1,858
      - 0.1%
    * - clock tree buffers and dummy loads
-     - 1,860
-     - 34,149
-     - 1.6%
+     - 2,079
+     - 35,675
+     - 1.7%
    * - antenna diodes
-     - 140
-     - 762
+     - 127
+     - 691
      - 0.0%
    * - tap cells
      - 0
      - 0
      - 0.0%
    * - standard cells
-     - 58,058
-     - 808,751
-     - 38.5%
+     - 54,832
+     - 791,782
+     - 37.7%
    * - SRAMs
      - 4
      - 385,067
      - 18.3%
 
 The flow places no tap cells.
-The synthesized logic keeps its area through the flow (403,454 um2 of combinational cells after synthesis), and the scan flops add 66,305 um2 over the plain ones.
-The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output buffers, clock tree and antenna diodes) take 112,459 um2, 13.9% of the standard-cell area, and the utilization of the core is 56.9% with the SRAMs.
+The synthesized logic keeps its area through the flow (386,130 um2 of combinational cells after synthesis), and the scan flops add 66,697 um2 over the plain ones.
+The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output buffers, clock tree and antenna diodes) take 111,896 um2, 14.1% of the standard-cell area, and the utilization of the core is 56.1% with the SRAMs.
 
 .. list-table:: Outline at RTL freeze (commit 3ae13b2, run of placement 04)
    :header-rows: 1
