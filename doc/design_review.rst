@@ -211,7 +211,9 @@ Sign-off 09 (release 1.1, the same RTL with clock gates from synthesis and a new
        With gain steps of 0.5 to 3 dB at all 15 boundaries, control word 0x00900001 and no noise, ``sts_lock`` never rose in 250 blocks, and entries 11 to 15 fell to gains of 1 to 80 LSB where the steps needed about 15,000.
      - The gain step is scaled by 5/8, close to ln 2: ``G1x - ((5 * G1 * e_g) >>> (8 + kg))``, a loop gain of 0.90 near settling at kg = 0.
      - ``gain_ratio``, the model's unit test of a 15-step chain at kg = 0
-     - STATUS_DR20
+     - passes in the bench and gatesim of sign-off 10.
+       Its first part is the chain at kg = 0 from both resets, with gain steps of 0.5 to 3 dB at all 15 boundaries and phase and slope steps, and the generator writes it only if the model locks all 15 flags and leaves every boundary within 0.01 octave of its step (79 blocks to lock, set by the phase and slope loops at kp = ks = 2).
+       The RTL of release 1.1 fails it, and the old update in the model locks flags 0 to 5 only and leaves boundary 10 off by 6 octaves.
    * - DR-21
      - moderate
      - Each domain's handshake logic took the other domain's reset through a reset synchronizer that cleared at once, so that reset reached the load enables of the pending register, the status copy and the core status register, and the data input of ``pending_valid``, between their clock edges.
@@ -220,4 +222,5 @@ Sign-off 09 (release 1.1, the same RTL with clock gates from synthesis and a new
        A receiver ignores the flag while it sees the sender in reset, and a sender makes no toggle while it sees the receiver in reset.
        The flag synchronizers have three stages, so a receiver sees the sender's reset no later than any flag change that the reset makes.
      - ``core_reset``, ``ring_reset``, ``both_resets``, the crossing check
-     - STATUS_DR21
+     - partly: the reset runs pass in the bench and gatesim of sign-off 10 and at 11 ring phases each in a zero-delay simulation, and the crossing check passes.
+       A load inside a flop's setup window cannot appear in a zero-delay simulation, so no run shows the hazard, and no check of the project traces a reset to the load enables.

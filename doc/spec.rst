@@ -814,7 +814,7 @@ Where the registers sit below one of the RTL's gates, the added gate takes that 
 A set of flops whose enable depends on one of its own flops keeps the multiplexer.
 Such a gate turns an unknown value in its flops into an unknown clock in gate-level simulation, where the multiplexer leaves the clock known (runs/latency-02.rst).
 The rule leaves out the CORDIC's ``u_loop.x``, ``u_loop.y`` and ``u_loop.z``, two slot counters of the loop unit and the input's frame tracking, 97 flops in all.
-In the netlist of release 1.1 synthesis adds 20 gates over 1,186 flops: 12 in the loop unit, five in the correlator (the cross sums, the power sums, two for the Booth digits, and the history read address with the sum flags), and one each for the coefficient register, the history write port and the ring's shift register.
+In the netlist of the RTL of commit 2d69ebf synthesis adds 20 gates over 1,191 flops: 12 in the loop unit, five in the correlator (the cross sums, the power sums, two for the Booth digits, and the history read address with the sum flags), and one each for the coefficient register, the history write port and the ring's shift register.
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree of clusters of at most eight loads, built by the flow from the flops up.
 It switches only between shift and capture, so sign-off holds it constant in both modes.
@@ -1038,8 +1038,8 @@ The cells that the flow adds (ties, repair, hold, scan enable tree, SRAM output 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ae13b2, with ``ROT_ITERATIONS`` = 12 and the outline above.
-From then on the layout may change only through the flow and its ECO stage, and a change of the RTL needs the review and a new outline.
+The RTL is frozen at commit 2d69ebf, with ``ROT_ITERATIONS`` = 12 and the outline above, which was fixed at commit 3ae13b2.
+From then on the layout may change only through the flow and its ECO stage, and a change of the RTL keeps the outline and needs a new layout and sign-off.
 
 .. list-table:: SRAM placement
    :header-rows: 1
@@ -1127,7 +1127,7 @@ The tree builder would take its strongest buffer for the leaves too, and would a
 The tree builder balances the gated branches against the ungated sinks only coarsely, so the flow moves each gate's clock pin up the tree, one buffer at a time, while the mean arrival of its registers lies after that of the ungated sinks and the net above has fewer than eight loads, and then adds buffers ahead of the gate's clock pin while its registers lie ahead, after the tree and again on the extracted routed wires (only adding buffers there).
 After that the flow takes the 99th percentile of the arrivals at the sinks of ``clk`` on estimated wires, and gives every sink more than 0.12 ns ahead of it a buffer (ahead of its leaf buffer where all that buffer's sinks are early, and at the pin otherwise), while late leaf buffers take the largest size.
 A register that still misses setup after the tree stage's repair takes its clock later, by buffers at its clock pin, until it meets setup with 0.15 ns to spare, as long as the paths that it launches keep 0.15 ns, and setup repair then runs again (useful skew).
-In the build of commit 6f53b75 this applied to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic, and to one bit of the loop unit's CORDIC (``u_loop.x[18]``), with 33 buffers in all, in that of sign-off 07 to no register, and in that of release 1.1 (sign-off 08) to ``u_lane0.r3_high_i[22]`` with 2 buffers.
+In the build of commit 6f53b75 this applied to the lanes' R3 quadrant flags (``r3_swap``, ``r3_x_negate``, ``r3_y_negate``), whose paths from R2 run through about 45 levels of logic, and to one bit of the loop unit's CORDIC (``u_loop.x[18]``), with 33 buffers in all, in that of sign-off 07 to no register, in that of release 1.1 (sign-off 08) to ``u_lane0.r3_high_i[22]`` with 2 buffers, and in that of sign-off 10 to 35 phase bits of the table entries, whose update path from ``u_loop.phase_step`` fans out to all 15 entries, and to two lane registers, with 109 buffers in all.
 Each SRAM output drives a buffer at its pin, since an SRAM output is limited to 64 fF.
 ``clk_ring`` enters on the north edge and feeds a small tree for the ring registers, the status copy, ``sts_*`` and the ring-side synchronizers.
 
@@ -1176,7 +1176,7 @@ Power
 One copy may draw at most 49.2 mW on the workload run at the typical corner (1.2 V, 25 C) in ``func`` mode at 7.14 ns, which is 10% below the 54.7 mW of release 1.0.1.
 The workload run is the first run of the bench (``tests/cases/workload.vec``), in which both lanes take a bin in every cycle and the correlator, the loop unit and the table update every subchannel, as in operation.
 Sign-off takes the activity of every net from a simulation of the final netlist through that run without cell delays, so glitch power is left out, and computes the power on the final database with its extracted parasitics.
-The flow estimates the same figure after placement, after the tree and on the final database, with OpenSTA, the activity of the synthesized netlist's nets in the same run (``scripts/workload_activity``) and placement or extracted wires; on the final database of release 1.0.1 the estimate was 0.13% above sign-off's figure, on that of sign-off 07 0.06% above it (46.613 against 46.583 mW), and on that of sign-off 08 0.08% above it (47.266 against 47.227 mW).
+The flow estimates the same figure after placement, after the tree and on the final database, with OpenSTA, the activity of the synthesized netlist's nets in the same run (``scripts/workload_activity``) and placement or extracted wires; on the final database of release 1.0.1 the estimate was 0.13% above sign-off's figure, on that of sign-off 07 0.06% above it (46.613 against 46.583 mW), on that of sign-off 08 0.08% above it (47.266 against 47.227 mW), and on that of sign-off 10 0.08% above it (46.556 against 46.517 mW).
 
 Most of the power is in the lanes, which take new data in every cycle, and in the clock.
 The clock gates that synthesis adds (Test and clock gating) stop the clock of registers that hold, and the clock tree's leaf buffers are sized to eight clock pins (Clocking).
@@ -1213,7 +1213,7 @@ The hand-off set of one build is written by ``make views`` into ``build/scr/view
 The manifest is written by ``scripts/handoff_manifest``, which refuses a view whose content stamp names another database, a GDS that was not streamed from it, or parasitics other than those that the final stage wrote with it.
 No file of the set carries a date, so that two builds of one database give the same bytes: the GDS is written without timestamps and the parasitics' date line reads ``not recorded``.
 
-The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``u_lane0.r10_i[10]_reg`` for ``clk`` and ``u_ring.status_copy[12]_reg`` for ``clk_ring``, the registers nearest the mean clock arrival at both corners in the build of the committed views (sign-off 08; release 1.0.1 named ``le_rd_addr[0]_reg`` and ``u_ring.segment[26]_reg``).
+The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``u_table.g_entry[11].slope[18]_reg`` for ``clk`` and ``u_ring.status_copy[12]_reg`` for ``clk_ring``, registers within 3.3 ps of the mean clock arrival at both corners in the build of the committed views (sign-off 10; release 1.1 named ``u_lane0.r10_i[10]_reg`` for ``clk``).
 The constraints themselves take the register nearest the mean arrival of the build at hand, and the view checks hold every port's slack under an SDC view within 5 ps of its slack under the constraints at both corners, so a build in which a named register has drifted from the mean fails ``make views`` (a register 0.128 ns off the mean failed it with 308 misses), and a new layout needs the registers named again.
 
 A release commits the LEF, Liberty and SDC views, the manifest and the stage digests of the build that it hands out, and ``[[rebuilt]]`` holds each of them equal to the one that ``make signoff`` has just built: the Liberty figures within 1% or 0.5 ps, and every other file byte for byte.

@@ -362,6 +362,72 @@ A dash marks a figure that the run does not give.
      - 808,751
      - 47.2
      - signoff-09, signoff-08
+   * - placement 08, release 1.1 RTL, Kogge-Stone
+     - 1ee83b7
+     - placement
+     - -0.218 (+0.028 on ``clk``)
+     - -1.6
+     - -
+     - -
+     - -
+     - 769,331
+     - -
+     - signoff-10
+   * - placement 09, release 1.1 RTL, Sklansky
+     - 1ee83b7 with d6676e3's synthesis
+     - placement
+     - -0.109
+     - -3.8
+     - -
+     - -
+     - -
+     - 746,470
+     - -
+     - signoff-10
+   * - placement 10, release 1.1 RTL, ``dc2`` in the ABC script
+     - 1ee83b7, variant
+     - placement
+     - -0.169
+     - -3.0
+     - -
+     - -
+     - -
+     - 750,565
+     - -
+     - signoff-10
+   * - placement 11, release 1.1 RTL, Sklansky and ``dc2``
+     - 1ee83b7, variant
+     - placement
+     - -1.114
+     - -82.7
+     - -
+     - -
+     - -
+     - 748,643
+     - -
+     - signoff-10
+   * - tree 03, repaired RTL, Kogge-Stone in the lanes
+     - 2d69ebf, variant
+     - tree, stopped in its repair
+     - -0.291 (placement); -0.445 (tree)
+     - -7.6 (placement)
+     - -
+     - -
+     - -
+     - 762,857 (placement)
+     - -
+     - signoff-10
+   * - sign-off 10, repaired RTL
+     - 6301137 (development checkout)
+     - whole sign-off, with ECO: SIGNOFF PASS
+     - -0.133 (placement); -0.009 (extracted, before the ECO); +0.102 after three rounds
+     - 0
+     - -0.040 (fast, before the ECO); +0.050 after three rounds
+     - 0
+     - 0
+     - 791,782
+     - 46.5
+     - signoff-10
 
 Three records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database), latency-01 (the timing simulation of the same database) and views-02 (the fast Liberty model of the 6f53b75 build).
 Latency-02 records a build that stopped at the latency check, and signoff-08 also the development builds of e67d801, f3d8537 and d010079.
