@@ -1213,7 +1213,7 @@ The hand-off set of one build is written by ``make views`` into ``build/scr/view
 The manifest is written by ``scripts/handoff_manifest``, which refuses a view whose content stamp names another database, a GDS that was not streamed from it, or parasitics other than those that the final stage wrote with it.
 No file of the set carries a date, so that two builds of one database give the same bytes: the GDS is written without timestamps and the parasitics' date line reads ``not recorded``.
 
-The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``u_table.g_entry[11].slope[18]_reg`` for ``clk`` and ``u_ring.status_copy[12]_reg`` for ``clk_ring``, registers within 3.3 ps of the mean clock arrival at both corners in the build of the committed views (sign-off 10; release 1.1 named ``u_lane0.r10_i[10]_reg`` for ``clk``).
+The SDC views count the port budgets from a register named for each clock in ``flow/view_settings.tcl`` (``view_reference``): ``u_table.g_entry[11].slope[18]_reg`` for ``clk`` and ``u_ring.status_copy[12]_reg`` for ``clk_ring``, registers within 3.5 ps of the mean clock arrival at both corners in the build of the committed views (sign-off 10; release 1.1 named ``u_lane0.r10_i[10]_reg`` for ``clk``).
 The constraints themselves take the register nearest the mean arrival of the build at hand, and the view checks hold every port's slack under an SDC view within 5 ps of its slack under the constraints at both corners, so a build in which a named register has drifted from the mean fails ``make views`` (a register 0.128 ns off the mean failed it with 308 misses), and a new layout needs the registers named again.
 
 A release commits the LEF, Liberty and SDC views, the manifest and the stage digests of the build that it hands out, and ``[[rebuilt]]`` holds each of them equal to the one that ``make signoff`` has just built: the Liberty figures within 1% or 0.5 ps, and every other file byte for byte.
