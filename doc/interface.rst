@@ -438,7 +438,7 @@ Where requests meet
      - They do not meet. The previous write ends at least 8 cycles before the reads of the next pair begin.
    * - a history read and a write of one address
      - They do not meet in correct frames, by the schedule of the correlator starts. They can meet only after a frame error (a ``ch_sof`` too early or a missing ``ch_sof``). That error falls between the pair's start and its write, or makes its start invalid, so the pair's update is suppressed and the undefined read data reach no table entry or lock flag.
-   * - two correlator starts fewer than 128 cycles apart
+   * - a correlator start fewer than 128 cycles after the previous start that was not dropped
      - The later start is dropped and its pair waits one block.
    * - an error event between a pair's start and its write cycle, write cycle included
      - The write is cancelled and the lock flag is unchanged.
