@@ -428,6 +428,17 @@ A dash marks a figure that the run does not give.
      - 791,782
      - 46.5
      - signoff-10
+   * - sign-off 11 (release 1.2)
+     - 6301137
+     - whole sign-off, with ECO: SIGNOFF PASS, every stage equal to sign-off 10; SIGNOFF PASS with --release
+     - -0.009 (extracted, before the ECO); +0.102 after three rounds
+     - 0
+     - -0.040 (fast, before the ECO); +0.050 after three rounds
+     - 0
+     - 0
+     - 791,782
+     - 46.5
+     - signoff-11, signoff-10
 
 Three records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database), latency-01 (the timing simulation of the same database) and views-02 (the fast Liberty model of the 6f53b75 build).
 Latency-02 records a build that stopped at the latency check, and signoff-08 also the development builds of e67d801, f3d8537 and d010079.
