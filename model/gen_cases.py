@@ -5,13 +5,15 @@ import os
 import random
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import scr_model
 from scr_model import (CLOCK_FIRST_EDGE, CLOCK_PERIOD, CONTROL_WINDOW, ENTRY_DEFAULT, EXTRA_CONTROL_WINDOW,
-                       EXTRA_STATUS_WINDOW, LATENCY, RING_PERIOD, STATUS_READY_WINDOW, STATUS_WINDOW, SYNC_EDGES, Block,
-                       Control, core_time, entry_values, first_core_edge_after)
+                       EXTRA_STATUS_WINDOW, FRACTION_BITS, GAIN_ONE, LATENCY, RING_PERIOD, STATUS_READY_WINDOW,
+                       STATUS_WINDOW, STORED_MASK, SYNC_EDGES, Block, Control, LoopResult, core_time, entry_values,
+                       first_core_edge_after, loop_update)
 from scr_stimulus import (Impairment, Spectrum, chain_impairments, common_slope_impairments, frame_pairs,
                           random_impairments)
 
@@ -54,6 +56,18 @@ RATIO_FRAMES = 72
 STATUS_OFFSETS = range(1, 39)
 CONTROL_OFFSETS = range(500, 528)
 CORE_CONTROL_OFFSETS = range(490, 528)
+
+# loud frames of muted: 32 samples of this magnitude give an edge power of about 3.04e9, between 2^31 and
+# the floor of F = 0xFFFF (0xFFFF0000), and 1.5 times the magnitude gives 6.8e9, above it
+LOUD_FLOOR = 0xFFFF
+LOUD_LEVEL = 9741.0
+LOUD_FRAMES = (49, 73)
+
+# frozen frames of small_steps: the phase errors that each boundary meets in turn, on both sides of both
+# lock bounds, and the largest sample magnitude
+BOUND_ERRORS = (-256, -255, 256, 255)
+BOUND_FRAMES = (86, 110)
+BOUND_PEAK = 20000.0
 
 
 # timing rules, shared by the traffic emitter (predicted windows) and the check of a model run
@@ -203,6 +217,83 @@ def check_run(record, probes=()):
     return problems
 
 
+# model variants: a rule of the loop changed as a one-line fault in the RTL would change it. A case that
+# names a variant must show it at the ports, so the generator runs the case again with the changed rule and
+# refuses the case if every output and every status read stays the same.
+
+def floor_from_bit_31(side):
+    # the floor compare of one side takes any power from 2^31 on as above the floor, as if bit 31 were
+    # counted among the bits above the compared 16-bit field
+    def update(sums, entry_low, entry_high, control):
+        floor = max(control.floor << 16, 1)
+        powers = {'upper': sums.power_upper, 'lower': sums.power_lower}
+        if all(power >= floor or (name == side and power >= 1 << 31) for name, power in powers.items()):
+            control = replace(control, floor=0)
+        return loop_update(sums, entry_low, entry_high, control)
+    return update
+
+
+def phase_bound_inclusive(step):
+    # lock also at a phase error of -256 (step 1) or 256 (step -1): with P1 one LSB higher the model's flag
+    # holds for -257 < e_p < 255, with P1 one LSB lower for -255 < e_p < 257, and either joined with the
+    # model's own flag adds the one bound value
+    def update(sums, entry_low, entry_high, control):
+        result = loop_update(sums, entry_low, entry_high, control)
+        gain, phase, slope = entry_high
+        moved = (gain, (phase + (step << FRACTION_BITS)) & STORED_MASK, slope)
+        return LoopResult(result.lock or loop_update(sums, entry_low, moved, control).lock, result.entry)
+    return update
+
+
+MODEL_VARIANTS = {
+    'lower power floor from bit 31': floor_from_bit_31('lower'),
+    'upper power floor from bit 31': floor_from_bit_31('upper'),
+    'phase lock bound -256 inclusive': phase_bound_inclusive(1),
+    'phase lock bound 256 inclusive': phase_bound_inclusive(-1),
+}
+
+
+def variant_problems(lines, outputs, reads, variants):
+    # problems, and for each variant the count of output cycles and of status reads that it changes
+    problems, notes = [], []
+    for name in variants:
+        scr_model.loop_update = MODEL_VARIANTS[name]
+        try:
+            block = Block()
+            changed = block.run(lines)
+            block.finish()
+        finally:
+            scr_model.loop_update = loop_update
+        cycles = sum(1 for new, old in zip(changed, outputs) if new != old) + abs(len(changed) - len(outputs))
+        differ = sum(1 for line, value in reads.items() if block.record.reads.get(line) != value)
+        if cycles == 0 and block.record.reads == reads:
+            problems.append(f'the {name} leaves every output and status read unchanged')
+        notes.append(f'the {name} changes {cycles} output cycles and {differ} status reads')
+    return problems, notes
+
+
+def table_at(record, cycle):
+    # the table in a cycle, from the writes before it, in a run without a core reset
+    table = [ENTRY_DEFAULT] * 16
+    for written, pair, lock, entry in record.updates:
+        if written < cycle and entry is not None:
+            table[pair + 1] = entry
+    return table
+
+
+def writes_after(record, cycle):
+    # the table writes after a cycle, as problems
+    written = sorted({pair + 1 for write, pair, lock, entry in record.updates if write > cycle and entry is not None})
+    return [f'entries {", ".join(map(str, written))} are written after cycle {cycle}'] if written else []
+
+
+def applies_at(record, starts, frame, packed):
+    # the core takes a control word at the frame start that ends the line of the frame's ch_sof
+    if (starts[frame] + 1, packed) in record.controls:
+        return []
+    return [f'control word {packed:08x} does not apply at the frame start of line {starts[frame]}']
+
+
 # stimulus plan
 
 @dataclass
@@ -221,6 +312,7 @@ class Plan:
     probes: set = field(default_factory=set)
     tail: int = 40
     settle: object = None
+    variants: tuple = ()
 
     def op(self, line, kind, word=0):
         self.ops[line] = (kind, word)
@@ -426,15 +518,24 @@ def chain(*shapes):
     return shape
 
 
-def frame_starts(plan):
+def trial_build(plan, spectra=()):
+    # the lines of a plan, built ahead of its final build; the named spectra are put back where they were,
+    # so that the final build gives the same data
+    states = [spectrum.rng.getstate() for spectrum in spectra]
     emitter = Emitter(plan)
-    emitter.build()
-    return emitter.sof_lines
+    lines = emitter.build()
+    for spectrum, state in zip(spectra, states):
+        spectrum.rng.setstate(state)
+    return emitter, lines
+
+
+def frame_starts(plan, spectra=()):
+    return trial_build(plan, spectra)[0].sof_lines
 
 
 def ops_in_frames(plan, starts, ops):
-    # one op inside each named frame, clear of its frame starts and of the previous op
-    line = 0
+    # one op inside each named frame, clear of its frame starts and of the previous op, planned before or here
+    line = max(plan.ops, default=0)
     for frame, kind, word in ops:
         line = max(line + OP_SPACING, starts[frame] + 110)
         if line > starts[frame] + 220:
@@ -576,6 +677,22 @@ def muted(seed):
     ops = [(2, 0)] * 6 + [(1, word(kp=1, ks=1, kg=1, table_index=6))] + [(2, 0)] * 5 \
         + [(1, word(kp=1, ks=1, kg=1, table_index=12))] + [(2, 0)] * 6
     schedule_ops(plan, first_sof, FIRST_WRITE + OP_SPACING, first_sof + 256 * 48 - 600, ops)
+
+    # then loud frames under the highest floor: the subchannels alternate between 1.5 and 1 times a flat
+    # magnitude, so at every boundary one edge power lies between 2^31 and F * 65536 and the other above,
+    # every pair is below the floor and the table holds, and a floor compare that took bit 31 as a bit
+    # above the compared field would write entries
+    loud = Spectrum([Impairment(1.5 if s % 2 == 0 else 1.0, rng.uniform(0, 65536), rng.uniform(-400, 400))
+                     for s in range(16)], seed + 40, level=LOUD_LEVEL, noise=0.0, flat=True)
+    for frame in range(*LOUD_FRAMES):
+        plan.shapes[frame] = other_spectrum(loud)
+    plan.frames = LOUD_FRAMES[1]
+    floor_word = word(floor=LOUD_FLOOR, kp=1, ks=1, kg=1, table_index=6)
+    ops_in_frames(plan, frame_starts(plan, (spectrum, loud)), [(LOUD_FRAMES[0] - 3, 1, floor_word)]
+                  + [(frame, 2, 0) for frame in range(LOUD_FRAMES[0] + 1, LOUD_FRAMES[1] - 1, 3)])
+    plan.variants = ('lower power floor from bit 31', 'upper power floor from bit 31')
+    plan.settle = lambda record, starts: (applies_at(record, starts, LOUD_FRAMES[0], floor_word)
+                                          + writes_after(record, starts[LOUD_FRAMES[0]]), None)
     return plan
 
 
@@ -689,6 +806,39 @@ def small_steps(seed):
     for kp, ks, kg, index in ((3, 4, 5, 3), (4, 5, 7, 8), (5, 7, 3, 12), (7, 3, 4, 15)):
         ops += [(1, word(kp=kp, ks=ks, kg=kg, table_index=index))] + [(2, 0)] * 3
     schedule_ops(plan, first_sof, placed[-1] + OP_SPACING, first_sof + 256 * 84 - 600, ops)
+
+    # then phase errors at the lock bounds under freeze: the table holds, and a flat spectrum whose gains,
+    # phases and slopes cancel the held entries gives boundary q the phase error BOUND_ERRORS[q % 4], with
+    # slope and gain errors near 0. The held entries come from a first run of the case with any data in
+    # these frames, since freeze applies from their first frame start.
+    frozen = word(kp=7, ks=3, kg=4, table_index=15, freeze=True)
+    plan.frames = BOUND_FRAMES[1]
+    spectra = (plan.spectrum, steps)
+    starts = frame_starts(plan, spectra)
+    ops_in_frames(plan, starts, [(BOUND_FRAMES[0] - 3, 1, frozen)]
+                  + [(frame, 2, 0) for frame in range(BOUND_FRAMES[0] + 2, BOUND_FRAMES[1], 2)])
+    block = Block(lanes=False)
+    block.run(trial_build(plan, spectra)[1])
+    block.finish()
+    held = table_at(block.record, starts[BOUND_FRAMES[0]] + 1)
+    gains, impairments, phase = [], [], 0
+    for s, entry in enumerate(held):
+        gain, entry_phase, slope = entry_values(entry)
+        phase += BOUND_ERRORS[(s - 1) % 4] if s else 0
+        gains.append(GAIN_ONE / gain)
+        impairments.append(Impairment(GAIN_ONE / gain, (phase - entry_phase) % 65536, -slope))
+    bounds = Spectrum(impairments, seed + 40, level=BOUND_PEAK / max(gains), noise=0.0, flat=True)
+    for frame in range(*BOUND_FRAMES):
+        plan.shapes[frame] = other_spectrum(bounds)
+
+    def settle(record, starts):
+        problems = applies_at(record, starts, BOUND_FRAMES[0], frozen)
+        if table_at(record, starts[BOUND_FRAMES[0]] + 1) != held:
+            problems.append('the table at the first frozen frame differs from that of the first run')
+        return problems, None
+
+    plan.settle = settle
+    plan.variants = ('phase lock bound -256 inclusive', 'phase lock bound 256 inclusive')
     return plan
 
 
@@ -1018,7 +1168,9 @@ def main():
             steps[key] = steps.get(key, 0) + count
         problems = check_run(block.record, plan.probes) + phase_problems(lines, block.record, plan.probes)
         refusals, summary = plan.settle(block.record, emitter.sof_lines) if plan.settle else ([], None)
-        for problem in problems + refusals:
+        variant_refusals, notes = variant_problems(lines, outputs, block.record.reads, plan.variants)
+        refusals += variant_refusals
+        for problem in problems + refusals + notes:
             print(f'{plan.name}: {problem}')
         if summary:
             print(f'{plan.name}: {summary}')

@@ -50,10 +50,13 @@ class Spectrum:
     # subchannel s bin b carries X[28 s + b], so the four edge bins of neighbours are the same
     # samples of X seen through two different paths
     # silent subchannels carry exact zeros, quiet ones only the noise
-    def __init__(self, impairments, seed, level=2500.0, noise=0.01, silent=(), quiet=()):
+    # a flat spectrum has the magnitude level in every sample and a random phase, so that the edge
+    # powers of a boundary are the same in every block
+    def __init__(self, impairments, seed, level=2500.0, noise=0.01, silent=(), quiet=(), flat=False):
         self.rng = random.Random(seed)
         self.level = level
         self.noise = noise
+        self.flat = flat
         self.silent = set(silent)
         self.quiet = set(quiet)
         self.factors = []
@@ -66,7 +69,10 @@ class Spectrum:
 
     def frame(self):
         scale = self.level / math.sqrt(2)
-        spectrum = [self._gauss(scale) for _ in range(SPECTRUM_BINS)]
+        if self.flat:
+            spectrum = [self.level * cmath.exp(2j * math.pi * self.rng.random()) for _ in range(SPECTRUM_BINS)]
+        else:
+            spectrum = [self._gauss(scale) for _ in range(SPECTRUM_BINS)]
         words = []
         for s in range(16):
             bins = []

@@ -4,9 +4,10 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import DRIVE_DELAY, probe_problems, settle_problems, shift_steps
-from scr_model import ENTRY_DEFAULT, FRACTION_BITS, GAIN_ONE, Control, Record, core_time
-from scr_stimulus import Impairment
+from gen_cases import (DRIVE_DELAY, MODEL_VARIANTS, Emitter, Plan, applies_at, probe_problems, settle_problems,
+                       shift_steps, variant_problems, writes_after)
+from scr_model import ENTRY_DEFAULT, FRACTION_BITS, GAIN_ONE, Block, Control, Record, Sums, core_time, loop_update
+from scr_stimulus import Impairment, Spectrum
 
 
 def release_record(release_line, snapshots):
@@ -102,6 +103,65 @@ class ProbeTests(unittest.TestCase):
         snapshots[1100] = 8
         record = release_record(1000, snapshots)
         self.assertIn('snapshot moves', probe_problems(record, {1029})[0])
+
+
+def bound_entry(phase_error):
+    # entry q + 1 whose phase gives the phase error against a measured step of 0 and entry q at its default
+    return GAIN_ONE << FRACTION_BITS, (phase_error & 0xFFFF) << FRACTION_BITS, 0
+
+
+class VariantTests(unittest.TestCase):
+    balanced = Sums(((20000, 0),) * 4, 1 << 20, 1 << 20)
+
+    def floor_sums(self, lower):
+        return Sums(((20000, 0),) * 4, 0xFFFF0000 + 5, lower)
+
+    def test_lower_floor_from_bit_31(self):
+        control = Control(floor=0xFFFF)
+        self.assertIsNone(loop_update(self.floor_sums((1 << 31) + 5), ENTRY_DEFAULT, ENTRY_DEFAULT, control).entry)
+        lower = MODEL_VARIANTS['lower power floor from bit 31']
+        upper = MODEL_VARIANTS['upper power floor from bit 31']
+        self.assertIsNotNone(lower(self.floor_sums((1 << 31) + 5), ENTRY_DEFAULT, ENTRY_DEFAULT, control).entry)
+        self.assertIsNone(lower(self.floor_sums((1 << 31) - 1), ENTRY_DEFAULT, ENTRY_DEFAULT, control).entry)
+        self.assertIsNone(upper(self.floor_sums((1 << 31) + 5), ENTRY_DEFAULT, ENTRY_DEFAULT, control).entry)
+
+    def test_phase_bounds_inclusive(self):
+        low = MODEL_VARIANTS['phase lock bound -256 inclusive']
+        high = MODEL_VARIANTS['phase lock bound 256 inclusive']
+        for error, model, at_low, at_high in ((-257, False, False, False), (-256, False, True, False),
+                                              (-255, True, True, True), (255, True, True, True),
+                                              (256, False, False, True), (257, False, False, False)):
+            entry = bound_entry(error)
+            self.assertEqual(loop_update(self.balanced, ENTRY_DEFAULT, entry, Control()).lock, model, error)
+            self.assertEqual(low(self.balanced, ENTRY_DEFAULT, entry, Control()).lock, at_low, error)
+            self.assertEqual(high(self.balanced, ENTRY_DEFAULT, entry, Control()).lock, at_high, error)
+
+    def test_case_without_loop_updates_is_refused(self):
+        plan = Plan('short', 1, Spectrum([Impairment()] * 16, 1), frames=2)
+        lines = Emitter(plan).build()
+        block = Block()
+        outputs = block.run(lines)
+        block.finish()
+        name = 'phase lock bound -256 inclusive'
+        problems, notes = variant_problems(lines, outputs, block.record.reads, (name,))
+        self.assertEqual(problems, [f'the {name} leaves every output and status read unchanged'])
+        self.assertEqual(notes, [f'the {name} changes 0 output cycles and 0 status reads'])
+
+
+class SegmentTests(unittest.TestCase):
+
+    def test_control_word_applies_at_the_frame_start(self):
+        record = Record()
+        record.controls = [(501, 7)]
+        self.assertEqual(applies_at(record, [100, 500], 1, 7), [])
+        self.assertIn('does not apply', applies_at(record, [100, 500], 0, 7)[0])
+        self.assertIn('does not apply', applies_at(record, [100, 500], 1, 8)[0])
+
+    def test_writes_after_a_cycle(self):
+        record = Record()
+        record.updates = [(100, 3, False, ENTRY_DEFAULT), (200, 4, False, None), (300, 5, True, ENTRY_DEFAULT)]
+        self.assertEqual(writes_after(record, 300), [])
+        self.assertEqual(writes_after(record, 150), ['entries 6 are written after cycle 150'])
 
 
 if __name__ == '__main__':
