@@ -98,7 +98,7 @@ What closed the misses of sign-off 02 (runs/closure-01.rst):
 Closed:
 
 - specification, interface specification, integration notes and the review table
-- bit-exact reference model and the generated bench vectors, which step every shift value of each loop, settle a chain of 15 gain steps at `kg` = 0, and sweep the resets at minimum length over every cycle of both handshakes
+- bit-exact reference model and the generated bench vectors, which step every shift value of each loop, settle a chain of 15 gain steps at `kg` = 0, sweep the resets at minimum length over every cycle of both handshakes, hold the table under the highest power floor while one edge power of each boundary lies between 2^31 and the floor, and meet phase errors of -256, -255, 255 and 256 under freeze; the generator refuses a case that leaves every output and status read unchanged under a model variant that it names (runs/bench-01.rst)
 - bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 10 and 11
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 21 min on the committed proofs, on the RTL of commit 2d69ebf; the read enable of `u_hist_le` in functional operation only)
 - the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; the small views, the manifest and the digests in `views/` are those of sign-off 10, and `[[rebuilt]]` held them equal to the rebuilt ones in sign-off 11; the latency check passes on the final netlist at both corners in `make signoff`
@@ -159,7 +159,7 @@ Release 1.0.1 replaces it.
 | `rtl/` | SystemVerilog RTL, one module per file, top `scr` |
 | `tb/` | self-checking testbench, scan shift and four-state reset benches |
 | `model/` | bit-exact Python reference model, its unit tests and the vector generator |
-| `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks, of the hand-off manifest and of the power breakdown |
+| `tests/cases/` | bench vectors written by `model/gen_cases.py`, and the deliberate faults of the own checks, of the hand-off manifest, of the power breakdown, of the bench (RTL faults that it must catch) and of the generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/settings.tcl` |
 | `scripts/` | CI, content stamps, stage digests, the hand-off manifest, the machine record, floorplan check, the own sign-off scripts, the workload activity for the power estimates, the power breakdown of a sign-off run, the placement tile density script and the generators of the documents' tables (pins, model figures, placed area, SRAM tie cells, worst paths) |
