@@ -99,7 +99,7 @@ Closed:
 
 - specification, interface specification, integration notes and the review table
 - bit-exact reference model and the generated bench vectors, which step every shift value of each loop, settle a chain of 15 gain steps at `kg` = 0, sweep the resets at minimum length over every cycle of both handshakes, hold the table under the highest power floor while one edge power of each boundary lies between 2^31 and the floor, and meet phase errors of -256, -255, 255 and 256 under freeze; the generator refuses a case that leaves every output and status read unchanged under a model variant that it names (runs/bench-01.rst)
-- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 10 and 11
+- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 10, 11 and 12; sign-off 12 ran the bench and gatesim with the cases of commit e1e8469 (runs/signoff-12.rst)
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 21 min on the committed proofs, on the RTL of commit 2d69ebf; the read enable of `u_hist_le` in functional operation only)
 - the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; the small views, the manifest and the digests in `views/` are those of sign-off 10, and `[[rebuilt]]` held them equal to the rebuilt ones in sign-off 11; the latency check passes on the final netlist at both corners in `make signoff`
 - the cloned coefficient registers of the release 1.2 build, with their loads and places, are listed in runs/cloned-registers.txt (18)
@@ -120,7 +120,8 @@ Release 1.2 of `scr` is commit 6301137, with the RTL of commit 2d69ebf, which re
 It hands out the views of one final database, whose SHA-256 and that of every view are in `views/scr.sha256` (final database `5351925165a592eb`), with the stage digests of its build in `views/scr.digests.tsv`.
 Its `make -j2 THREADS=8 signoff` in a clean clone with an empty `build/` and the locked limits beside it (sign-off 11, runs/signoff-11.rst) gave SIGNOFF PASS with every own check passing, the small views, the manifest and the stage digests rebuilt byte for byte equal to those in `views/`, and it wrote the `runs/signoff.csv` that is now committed.
 `signoff run signoff/scr.toml --release` on that build, run once after the make had recorded its figures, gave SIGNOFF PASS (31 passed, the locked limits compared; not applicable: frozen, levels, faults); at the release bars sign-off does not run the kit's extra DRC rules or a density check, and the make's own sign-off ran the extra rules and they passed.
-The commits after the release commit change records, documents and the power breakdown script only; no stage and no step of `make signoff` reads a file that they change.
+The commits after the release commit change records, documents, the power breakdown script, and, from commit e1e8469, the bench cases `muted` and `small_steps` with their generator (runs/bench-01.rst); no stage of the flow reads a file that they change.
+Sign-off 12 (runs/signoff-12.rst), the `make signoff` of commit e1e8469 on a machine without AVX-512, gave SIGNOFF PASS (30 passed) with the new cases in its bench and gatesim, every stage equal to the release's digests, and the same `runs/signoff.csv`; no release run was made on it.
 
 What changed on the way (runs/signoff-10.rst): the first make of the development build stopped at the check of the SDC views at the fast corner, where the new tree had put the reference register of `clk` 9 ps off the mean arrival, and the views now name the register that the constraints take in this build.
 
@@ -179,7 +180,7 @@ The flow pins its thread count (`THREADS`, 8 by default); since the placer's mir
 A build repeats byte for byte where the inputs and the tools are the same.
 Every stage writes the SHA-256 and the main figures of its database, and of the steps inside routing and the ECO stage, into `build/scr/digests`, and `make views` collects them in flow order into `scr.digests.tsv`, so that two builds can be compared stage by stage; `make signoff` names the first stage at which a build leaves the committed record.
 
-What was tried (runs/repeat-01.rst), on machines of the project's kind (AMD EPYC family 25 model 1, FMA and AVX2 without AVX-512, 15 cores, 47 GiB, Debian 13, glibc 2.41, OpenROAD 26Q2):
+What was tried (runs/repeat-01.rst, runs/signoff-11.rst, runs/signoff-12.rst), on machines of the project's kind (AMD EPYC, 15 cores, 47 GiB, Debian 13, glibc 2.41, OpenROAD 26Q2; family 25 model 1 with FMA and AVX2 without AVX-512 unless the row names another):
 
 | Condition | Stages | Result |
 |---|---|---|
@@ -191,9 +192,10 @@ What was tried (runs/repeat-01.rst), on machines of the project's kind (AMD EPYC
 | release 1.0.1 (28156c5): sign-off 06 at 8 threads, and a second clean build at 4 threads, at another clone path, with 4,000 more characters of environment and glibc's FMA and AVX2 code paths masked | every stage and step, and the hand-off set | every stage equal to `views/scr.digests.tsv`, final database `0944d23a090a07cc`, manifest `views/scr.sha256` equal |
 | the release 1.1 flow in two clean clones at different paths, at 8 threads: commit 6f53b75 and commit 3389b83, which differ by an unused procedure and setting taken out of the flow and by the view writer | every stage and step | every stage equal, final database `48ae326e0df09c15` |
 | release 1.1 (b2f37ee): a development build of d010079 continued from the stages of two earlier clones, and clean builds of b7426e7 (sign-off 08) and b2f37ee (sign-off 09) at two other paths, at 8 threads | every stage and step, and the hand-off set | every stage equal, final database `464957096939d0c8`; the views of sign-off 08 and 09 byte for byte equal, once each corner's model read its own constraints |
-| release 1.2 (6301137): a development build in the main checkout (sign-off 10) and a clean build of 6301137 at another path (sign-off 11), at 8 threads | every stage and step, and the hand-off set | every stage equal, final database `5351925165a592eb`; the small views, the manifest and `runs/signoff.csv` byte for byte equal |
+| release 1.2 (6301137): a development build in the main checkout (sign-off 10) and a clean build of 6301137 at another path (sign-off 11), at 8 threads, on AMD EPYC family 26 model 2 with AVX-512 | every stage and step, and the hand-off set | every stage equal, final database `5351925165a592eb`; the small views, the manifest and `runs/signoff.csv` byte for byte equal |
+| the release 1.2 flow (e1e8469, sign-off 12) on AMD EPYC family 25 model 1 without AVX-512, at 8 threads, in the main checkout | every stage and step, and the hand-off set | every stage equal to `views/scr.digests.tsv`, final database `5351925165a592eb`; the small views, the manifest and `runs/signoff.csv` byte for byte equal |
 
-Not tried: another CPU model (with AVX-512, or without FMA), another kernel, or other tool builds. The placer's mirroring was the only step seen to follow the process's memory layout, and the flow no longer uses it; other steps were seen to repeat under the conditions above, which does not show that none of them can follow it.
+Not tried: a CPU without FMA, another kernel, or other tool builds; of the two CPU models, only release 1.2 was built on both. The placer's mirroring was the only step seen to follow the process's memory layout, and the flow no longer uses it; other steps were seen to repeat under the conditions above, which does not show that none of them can follow it.
 
 ## Commands
 
