@@ -11,9 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import scr_model
 from scr_model import (CLOCK_FIRST_EDGE, CLOCK_PERIOD, CONTROL_WINDOW, ENTRY_DEFAULT, EXTRA_CONTROL_WINDOW,
-                       EXTRA_STATUS_WINDOW, FRACTION_BITS, GAIN_ONE, LATENCY, RING_PERIOD, STATUS_READY_WINDOW,
-                       STATUS_WINDOW, STORED_MASK, SYNC_EDGES, Block, Control, LoopResult, core_time, entry_values,
-                       first_core_edge_after, loop_update)
+                       EXTRA_STATUS_WINDOW, GAIN_ONE, LATENCY, LOOP_DELAY, RING_PERIOD, STATUS_READY_WINDOW,
+                       STATUS_WINDOW, SYNC_EDGES, Block, Control, LoopResult, below_floor, core_time, correlate,
+                       entry_values, first_core_edge_after, loop_errors, loop_update, pack_data, saturate16,
+                       unpack_data)
 from scr_stimulus import (Impairment, Spectrum, chain_impairments, common_slope_impairments, frame_pairs,
                           random_impairments)
 
@@ -68,6 +69,26 @@ LOUD_FRAMES = (49, 73)
 BOUND_ERRORS = (-256, -255, 256, 255)
 BOUND_FRAMES = (86, 110)
 BOUND_PEAK = 20000.0
+
+# then, still under freeze, a repeated flat frame that gives boundary q the phase, slope and gain errors
+# EDGE_ERRORS[q % 8] exactly, at and beside the slope and gain lock bounds
+EDGE_ERRORS = ((0, -64, 0), (0, -63, 0), (0, 64, 0), (0, 63, 0), (0, 0, -256), (0, 0, -255), (0, 0, 256),
+               (0, 0, 255))
+EDGE_FRAMES = (110, 136)
+
+# after the loud frames of muted, still under F = 0xFFFF: subchannels alternate between 1.5 and 1.9 times
+# the loud magnitude, so at every boundary one edge power lies from 2^32 to 2^33 - 1 (about 6.8e9, bits 31
+# to 16 below F) and the other above 2^33, and every pair updates
+BAND_FRAMES = (73, 91)
+# then a floor F = MIDDLE_FLOOR and a repeated flat frame whose edge bins are scaled so that at boundary q
+# the side and field of MIDDLE_EDGES[q % 4] hold bits 31 to 16 of the edge power exactly; the other edge
+# powers lie near 2.5 F * 65536
+MIDDLE_FLOOR = 0x01A5
+MIDDLE_EDGES = (('upper', 0), ('lower', 0), ('upper', -1), ('lower', -1))
+MIDDLE_FRAMES = (91, 109)
+# then F = 0 and random spectra in which boundary q has its upper edge bins at 0 (q % 3 = 0), its lower
+# edge bins at 0 (q % 3 = 1) or neither
+ZERO_FRAMES = (109, 127)
 
 
 # timing rules, shared by the traffic emitter (predicted windows) and the check of a model run
@@ -221,35 +242,74 @@ def check_run(record, probes=()):
 # names a variant must show it at the ports, so the generator runs the case again with the changed rule and
 # refuses the case if every output and every status read stays the same.
 
-def floor_from_bit_31(side):
-    # the floor compare of one side takes any power from 2^31 on as above the floor, as if bit 31 were
-    # counted among the bits above the compared 16-bit field
-    def update(sums, entry_low, entry_high, control):
-        floor = max(control.floor << 16, 1)
-        powers = {'upper': sums.power_upper, 'lower': sums.power_lower}
-        if all(power >= floor or (name == side and power >= 1 << 31) for name, power in powers.items()):
-            control = replace(control, floor=0)
-        return loop_update(sums, entry_low, entry_high, control)
-    return update
+def floor_rule(side, large_bit=32, offset=0, zero_holds=True):
+    # the floor compare of one side as the loop's rule with one change: powers from 2^large_bit on count as
+    # large (2^32 in the rule), a power whose bits 31 to 16 lie below F + offset holds the pair (F in the
+    # rule), and a power of 0 holds it or not
+    def held(power, floor):
+        if power == 0 and zero_holds:
+            return True
+        return power >> large_bit == 0 and (power >> 16 & 0xFFFF) < floor + offset
+    return side, held
 
 
-def phase_bound_inclusive(step):
-    # lock also at a phase error of -256 (step 1) or 256 (step -1): with P1 one LSB higher the model's flag
-    # holds for -257 < e_p < 255, with P1 one LSB lower for -255 < e_p < 257, and either joined with the
-    # model's own flag adds the one bound value
+def lock_rule(error, low, high):
+    # the lock rule with the bounds of one error moved: locked for low < error < high
+    return error, low, high
+
+
+LOCK_BOUNDS = {'phase': (-256, 256), 'slope': (-64, 64), 'gain': (-256, 256)}
+
+
+def variant_update(floor=None, lock=None):
+    # the loop update with a changed floor rule of one side or changed lock bounds of one error. A pair that
+    # the changed rule updates and the model holds is updated as if the floor were 0 and a power of 0 were 1,
+    # since the loop's arithmetic on a power of 0 is not modelled
     def update(sums, entry_low, entry_high, control):
+        held = below_floor(sums, control)
+        if floor:
+            side, side_held = floor
+            powers = {'upper': sums.power_upper, 'lower': sums.power_lower}
+            other = powers['lower' if side == 'upper' else 'upper']
+            held = side_held(powers[side], control.floor) or other < max(control.floor << 16, 1)
+            if held:
+                return LoopResult(False)
+            if below_floor(sums, control):
+                sums = replace(sums, power_upper=max(sums.power_upper, 1), power_lower=max(sums.power_lower, 1))
+                control = replace(control, floor=0)
         result = loop_update(sums, entry_low, entry_high, control)
-        gain, phase, slope = entry_high
-        moved = (gain, (phase + (step << FRACTION_BITS)) & STORED_MASK, slope)
-        return LoopResult(result.lock or loop_update(sums, entry_low, moved, control).lock, result.entry)
+        if lock and not held:
+            bounds = dict(LOCK_BOUNDS)
+            name, low, high = lock
+            bounds[name] = (low, high)
+            errors = dict(zip(('phase', 'slope', 'gain'), loop_errors(sums, entry_low, entry_high)))
+            locked = all(bounds[key][0] < value < bounds[key][1] for key, value in errors.items())
+            result = LoopResult(locked, result.entry)
+        return result
     return update
 
 
 MODEL_VARIANTS = {
-    'lower power floor from bit 31': floor_from_bit_31('lower'),
-    'upper power floor from bit 31': floor_from_bit_31('upper'),
-    'phase lock bound -256 inclusive': phase_bound_inclusive(1),
-    'phase lock bound 256 inclusive': phase_bound_inclusive(-1),
+    'lower power floor from bit 31': variant_update(floor=floor_rule('lower', large_bit=31)),
+    'upper power floor from bit 31': variant_update(floor=floor_rule('upper', large_bit=31)),
+    'lower power floor from bit 33': variant_update(floor=floor_rule('lower', large_bit=33)),
+    'upper power floor from bit 33': variant_update(floor=floor_rule('upper', large_bit=33)),
+    'lower power floor holding F * 65536': variant_update(floor=floor_rule('lower', offset=1)),
+    'upper power floor holding F * 65536': variant_update(floor=floor_rule('upper', offset=1)),
+    'lower power floor passing F * 65536 - 1': variant_update(floor=floor_rule('lower', offset=-1)),
+    'upper power floor passing F * 65536 - 1': variant_update(floor=floor_rule('upper', offset=-1)),
+    'lower power of 0 not held': variant_update(floor=floor_rule('lower', zero_holds=False)),
+    'upper power of 0 not held': variant_update(floor=floor_rule('upper', zero_holds=False)),
+    'phase lock bound -256 inclusive': variant_update(lock=lock_rule('phase', -257, 256)),
+    'phase lock bound 256 inclusive': variant_update(lock=lock_rule('phase', -256, 257)),
+    'slope lock bound -64 inclusive': variant_update(lock=lock_rule('slope', -65, 64)),
+    'slope lock bound 64 inclusive': variant_update(lock=lock_rule('slope', -64, 65)),
+    'slope lock bound -63 exclusive': variant_update(lock=lock_rule('slope', -63, 64)),
+    'slope lock bound 63 exclusive': variant_update(lock=lock_rule('slope', -64, 63)),
+    'gain lock bound -256 inclusive': variant_update(lock=lock_rule('gain', -257, 256)),
+    'gain lock bound 256 inclusive': variant_update(lock=lock_rule('gain', -256, 257)),
+    'gain lock bound -255 exclusive': variant_update(lock=lock_rule('gain', -255, 256)),
+    'gain lock bound 255 exclusive': variant_update(lock=lock_rule('gain', -256, 255)),
 }
 
 
@@ -281,10 +341,65 @@ def table_at(record, cycle):
     return table
 
 
+def writes_between(record, first, last=math.inf):
+    # the table writes after one cycle and before another, as problems
+    written = sorted({pair + 1 for write, pair, lock, entry in record.updates
+                      if first < write < last and entry is not None})
+    return [f'entries {", ".join(map(str, written))} are written after cycle {first}'] if written else []
+
+
 def writes_after(record, cycle):
-    # the table writes after a cycle, as problems
-    written = sorted({pair + 1 for write, pair, lock, entry in record.updates if write > cycle and entry is not None})
-    return [f'entries {", ".join(map(str, written))} are written after cycle {cycle}'] if written else []
+    return writes_between(record, cycle)
+
+
+def edge_kinds(sums, floor):
+    # the kinds of edge power of a loop update against the floor F in force, each as a side and a kind, with
+    # the other side above the floor: 'bit 32' (2^32 to 2^33 - 1, bits 31 to 16 below F), 'at F' (bits 31
+    # to 16 equal to F > 0, below 2^32), 'below F' (above 0, bits 31 to 16 equal to F - 1) and 'zero' (at F = 0)
+    kinds = set()
+    powers = {'upper': sums.power_upper, 'lower': sums.power_lower}
+    for side, other in (('upper', 'lower'), ('lower', 'upper')):
+        power = powers[side]
+        if powers[other] < max(floor << 16, 1):
+            continue
+        field = power >> 16 & 0xFFFF
+        if power >> 32 == 1 and field < floor:
+            kinds.add((side, 'bit 32'))
+        if power >> 32 == 0 and floor > 0 and field == floor:
+            kinds.add((side, 'at F'))
+        if 0 < power < 1 << 32 and floor > 0 and field == floor - 1:
+            kinds.add((side, 'below F'))
+        if power == 0 and floor == 0:
+            kinds.add((side, 'zero'))
+    return kinds
+
+
+def floor_kinds(record, bounds):
+    # the loop updates that start in each span between bounds (cycles) after the first and second, third
+    # and fourth and so on, meet every kind of edge power on each side, as problems
+    wanted = {(side, kind) for side in ('upper', 'lower') for kind in ('bit 32', 'at F', 'below F', 'zero')}
+    met = set()
+    controls = sorted(record.controls)
+    spans = list(zip(bounds[::2], bounds[1::2]))
+    for (written, pair, lock, entry), (sums, low, high) in zip(record.updates, record.loop_inputs):
+        start = written - LOOP_DELAY
+        # the control word in force in the write cycle, in a run without a core reset
+        floor = next((Control.unpack(packed).floor for cycle, packed in reversed(controls) if cycle < written),
+                     Control().floor)
+        if any(first < start < last for first, last in spans):
+            met |= edge_kinds(sums, floor)
+    return [f'no loop update meets an edge power {kind} on the {side} side' for side, kind in sorted(wanted - met)]
+
+
+def pair_errors(record, cycle, errors):
+    # the loop updates that start after a cycle give pair q the errors errors[q], as problems
+    problems = []
+    for (written, pair, lock, entry), (sums, low, high) in zip(record.updates, record.loop_inputs):
+        if written - LOOP_DELAY > cycle:
+            met = loop_errors(sums, low, high)
+            if met != errors[pair]:
+                problems.append(f'pair {pair} meets the errors {met} in cycle {written}, not {errors[pair]}')
+    return problems
 
 
 def applies_at(record, starts, frame, packed):
@@ -518,6 +633,94 @@ def chain(*shapes):
     return shape
 
 
+def edge_bins(words, subchannel, side):
+    # the four edge bins of a subchannel in a frame: bins 28 to 31 (upper) or 0 to 3 (lower)
+    first = 16 * subchannel + (14 if side == 'upper' else 0)
+    return [sample for word in words[first:first + 2] for sample in unpack_data(word)]
+
+
+def boundary_sums(words, pair):
+    # the sums of a pair over eight slots that all hold the same frame
+    return correlate([edge_bins(words, pair, 'upper')] * 8, [edge_bins(words, pair + 1, 'lower')] * 8)
+
+
+def scaled_bins(bins, factor):
+    return [(saturate16(round(i * factor)), saturate16(round(q * factor))) for i, q in bins]
+
+
+def scale_edges(factors):
+    # the edge bins of each (subchannel, side) named scaled by its factor
+    def shape(pairs):
+        shaped = []
+        for pos, (sof, sub, data) in enumerate(pairs):
+            j = pos & 15
+            factor = factors.get((pos >> 4, 'upper' if j >= 14 else 'lower' if j <= 1 else None))
+            if factor is not None:
+                data = pack_data(*scaled_bins(unpack_data(data), factor))
+            shaped.append((sof, sub, data))
+        return shaped
+    return shape
+
+
+def edge_power(bins):
+    # the edge power of eight slots that hold these bins
+    return 8 * sum(i * i + q * q for i, q in bins)
+
+
+def field_factor(bins, field):
+    # the scale factor of four edge bins nearest to 1 that puts bits 31 to 16 of their edge power at the
+    # field, refused if none within 2% of the first estimate
+    centre = (field << 16) + (1 << 15)
+    estimate = math.sqrt(centre / edge_power(bins))
+    for step in sorted(range(-2000, 2001), key=abs):
+        factor = estimate * (1 + step * 1e-5)
+        power = edge_power(scaled_bins(bins, factor))
+        if power >> 16 == field and power < 1 << 32:
+            return factor
+    raise ValueError(f'no scale factor gives an edge power field of {field:#x}')
+
+
+def tuned_impairments(held, targets, seed, peak):
+    # impairments of a repeated flat frame whose pair q meets the errors targets[q] exactly against the held
+    # table. Subchannel s carries gain, phase and slope offsets (Q12 log2 gain, phase and slope units) on top
+    # of those that cancel entry s; pair q's errors follow the offsets of subchannel q + 1 against those of
+    # subchannel q, so the offsets are set pair by pair and then moved by the errors that the frame gives
+    # until they match
+    offsets = [[0.0, 0.0, 0.0]]
+    for q, (phase, slope, gain) in enumerate(targets):
+        low = offsets[q]
+        offsets.append([low[0] + 28 * low[1] + phase, low[1] + slope, low[2] + gain])
+
+    def impairments():
+        result = []
+        for entry, (phase, slope, gain) in zip(held, offsets):
+            entry_gain, entry_phase, entry_slope = entry_values(entry)
+            result.append(Impairment(GAIN_ONE / entry_gain * 2 ** (gain / 4096), (phase - entry_phase) % 65536,
+                                     slope - entry_slope))
+        return result
+
+    level = peak / max(impairment.gain for impairment in impairments())
+    for q, target in enumerate(targets):
+        rng = random.Random(q)
+        for attempt in range(60):
+            words = Spectrum(impairments(), seed, level=level, noise=0.0, flat=True, repeated=True).frame()
+            met = loop_errors(boundary_sums(words, q), held[q], held[q + 1])
+            if met == tuple(target):
+                break
+            step = 1.0 if attempt < 20 else 0.5
+            jitter = [rng.uniform(-0.5, 0.5) if attempt >= 40 else 0.0 for _ in range(3)]
+            for k in range(3):
+                offsets[q + 1][k] -= step * (met[k] - target[k]) + jitter[k]
+            # a later pair starts from this one's offsets as moved
+            for later in range(q + 1, len(targets)):
+                phase, slope, gain = targets[later]
+                low = offsets[later]
+                offsets[later + 1] = [low[0] + 28 * low[1] + phase, low[1] + slope, low[2] + gain]
+        else:
+            raise ValueError(f'pair {q} meets the errors {met}, not {tuple(target)}')
+    return impairments(), level
+
+
 def trial_build(plan, spectra=()):
     # the lines of a plan, built ahead of its final build; the named spectra are put back where they were,
     # so that the final build gives the same data
@@ -690,9 +893,60 @@ def muted(seed):
     floor_word = word(floor=LOUD_FLOOR, kp=1, ks=1, kg=1, table_index=6)
     ops_in_frames(plan, frame_starts(plan, (spectrum, loud)), [(LOUD_FRAMES[0] - 3, 1, floor_word)]
                   + [(frame, 2, 0) for frame in range(LOUD_FRAMES[0] + 1, LOUD_FRAMES[1] - 1, 3)])
-    plan.variants = ('lower power floor from bit 31', 'upper power floor from bit 31')
-    plan.settle = lambda record, starts: (applies_at(record, starts, LOUD_FRAMES[0], floor_word)
-                                          + writes_after(record, starts[LOUD_FRAMES[0]]), None)
+
+    # then edge powers from 2^32 to 2^33 - 1 under the same floor, on one side of every boundary
+    band = Spectrum([Impairment(1.5 if s % 2 == 0 else 1.9, rng.uniform(0, 65536), rng.uniform(-400, 400))
+                     for s in range(16)], seed + 50, level=LOUD_LEVEL, noise=0.0, flat=True)
+    for frame in range(*BAND_FRAMES):
+        plan.shapes[frame] = other_spectrum(band)
+
+    # then edge powers with bits 31 to 16 at F and at F - 1, on each side, under F = MIDDLE_FLOOR
+    level = math.sqrt(2.5 * (MIDDLE_FLOOR << 16) / 32)
+    middle = Spectrum([Impairment(1.0, rng.uniform(0, 65536), rng.uniform(-400, 400)) for s in range(16)],
+                      seed + 60, level=level, noise=0.0, flat=True, repeated=True)
+    words = middle.frame()
+    factors = {}
+    for q in range(15):
+        side, offset = MIDDLE_EDGES[q % 4]
+        subchannel = q if side == 'upper' else q + 1
+        bins = edge_bins(words, subchannel, side)
+        factors[(subchannel, side)] = field_factor(bins, MIDDLE_FLOOR + offset)
+    for frame in range(*MIDDLE_FRAMES):
+        plan.shapes[frame] = chain(other_spectrum(middle), scale_edges(factors))
+
+    # then edge powers of 0 under F = 0
+    zero = Spectrum(random_impairments(rng), seed + 70, noise=0.002)
+    zeroed = {(q, 'upper') if q % 3 == 0 else (q + 1, 'lower'): 0.0 for q in range(15) if q % 3 != 2}
+    for frame in range(*ZERO_FRAMES):
+        plan.shapes[frame] = chain(other_spectrum(zero), scale_edges(zeroed))
+    plan.frames = ZERO_FRAMES[1]
+    middle_word = word(floor=MIDDLE_FLOOR, kp=1, ks=1, kg=1, table_index=6)
+    zero_word = word(floor=0, kp=1, ks=1, kg=1, table_index=6)
+    ops = [(frame, 2, 0) for frame in range(BAND_FRAMES[0] + 3, BAND_FRAMES[1] - 3, 3)]
+    ops += [(MIDDLE_FRAMES[0] - 3, 1, middle_word)]
+    ops += [(frame, 2, 0) for frame in range(MIDDLE_FRAMES[0] + 3, MIDDLE_FRAMES[1] - 3, 3)]
+    ops += [(ZERO_FRAMES[0] - 3, 1, zero_word)]
+    ops += [(frame, 2, 0) for frame in range(ZERO_FRAMES[0] + 3, ZERO_FRAMES[1] - 1, 3)]
+    ops_in_frames(plan, frame_starts(plan, (spectrum, loud, band, zero)), ops)
+
+    plan.variants = ('lower power floor from bit 31', 'upper power floor from bit 31',
+                     'lower power floor from bit 33', 'upper power floor from bit 33',
+                     'lower power floor holding F * 65536', 'upper power floor holding F * 65536',
+                     'lower power floor passing F * 65536 - 1', 'upper power floor passing F * 65536 - 1',
+                     'lower power of 0 not held', 'upper power of 0 not held')
+
+    def settle(record, starts):
+        problems = applies_at(record, starts, LOUD_FRAMES[0], floor_word)
+        problems += applies_at(record, starts, MIDDLE_FRAMES[0], middle_word)
+        problems += applies_at(record, starts, ZERO_FRAMES[0], zero_word)
+        problems += writes_between(record, starts[LOUD_FRAMES[0]], starts[LOUD_FRAMES[1]])
+        # each part's updates once all eight slots hold its frames
+        problems += floor_kinds(record, [starts[frame] for frame in (BAND_FRAMES[0] + 8, MIDDLE_FRAMES[0],
+                                                                    MIDDLE_FRAMES[0] + 8, ZERO_FRAMES[0],
+                                                                    ZERO_FRAMES[0] + 8)] + [math.inf])
+        return problems, None
+
+    plan.settle = settle
     return plan
 
 
@@ -831,14 +1085,31 @@ def small_steps(seed):
     for frame in range(*BOUND_FRAMES):
         plan.shapes[frame] = other_spectrum(bounds)
 
+    # then the slope and gain bounds: a repeated frame tuned against the held table, so that the sums of each
+    # pair, once all eight slots hold it, give its target errors exactly, and status reads every other frame
+    targets = [EDGE_ERRORS[q % 8] for q in range(15)]
+    impairments, level = tuned_impairments(held, targets, seed + 50, BOUND_PEAK)
+    edges = Spectrum(impairments, seed + 50, level=level, noise=0.0, flat=True, repeated=True)
+    for frame in range(*EDGE_FRAMES):
+        plan.shapes[frame] = other_spectrum(edges)
+    plan.frames = EDGE_FRAMES[1]
+    ops_in_frames(plan, frame_starts(plan, spectra + (bounds,)),
+                  [(frame, 2, 0) for frame in range(EDGE_FRAMES[0] + 2, EDGE_FRAMES[1], 2)])
+
     def settle(record, starts):
         problems = applies_at(record, starts, BOUND_FRAMES[0], frozen)
         if table_at(record, starts[BOUND_FRAMES[0]] + 1) != held:
             problems.append('the table at the first frozen frame differs from that of the first run')
+        problems += writes_after(record, starts[BOUND_FRAMES[0]])
+        problems += pair_errors(record, starts[EDGE_FRAMES[0] + 8], targets)
         return problems, None
 
     plan.settle = settle
-    plan.variants = ('phase lock bound -256 inclusive', 'phase lock bound 256 inclusive')
+    plan.variants = ('phase lock bound -256 inclusive', 'phase lock bound 256 inclusive',
+                     'slope lock bound -64 inclusive', 'slope lock bound 64 inclusive',
+                     'slope lock bound -63 exclusive', 'slope lock bound 63 exclusive',
+                     'gain lock bound -256 inclusive', 'gain lock bound 256 inclusive',
+                     'gain lock bound -255 exclusive', 'gain lock bound 255 exclusive')
     return plan
 
 

@@ -210,10 +210,12 @@ class LoopResult:
     entry: tuple = None
 
 
-def loop_update(sums, entry_low, entry_high, control):
-    if min(sums.power_upper, sums.power_lower) < max(control.floor << 16, 1):
-        return LoopResult(False)
+def below_floor(sums, control):
+    return min(sums.power_upper, sums.power_lower) < max(control.floor << 16, 1)
 
+
+def loop_errors(sums, entry_low, entry_high):
+    # the phase, slope and gain errors of a pair whose edge powers are both above 0
     flat = normalise([value for pair in sums.cross for value in pair])
     angles = [vector_angle(flat[2 * k], flat[2 * k + 1]) for k in range(4)]
     phase, slope = measure_steps(angles)
@@ -224,10 +226,19 @@ def loop_update(sums, entry_low, entry_high, control):
     slope_error = clamp(slope + slope1 - slope0, -32768, 32767)
     power_step = (log2_q12(sums.power_lower) - log2_q12(sums.power_upper)) >> 1
     gain_error = clamp(power_step + log2_q12(gain1) - log2_q12(gain0), -4096, 4095)
+    return phase_error, slope_error, gain_error
+
+
+def loop_update(sums, entry_low, entry_high, control):
+    if below_floor(sums, control):
+        return LoopResult(False)
+
+    phase_error, slope_error, gain_error = loop_errors(sums, entry_low, entry_high)
     lock = abs(phase_error) < 256 and abs(slope_error) < 64 and abs(gain_error) < 256
     if control.freeze:
         return LoopResult(lock)
 
+    gain1 = entry_values(entry_high)[0]
     gain_x, phase_x, slope_x = entry_high
     phase_x = (phase_x - (phase_error << (7 - control.kp))) & STORED_MASK
     slope_x = clamp(slope_x - (slope_error << (7 - control.ks)), *SLOPE_LIMITS)
@@ -317,6 +328,8 @@ class Record:
     publishes: list = field(default_factory=list)
     reads: dict = field(default_factory=dict)
     updates: list = field(default_factory=list)
+    # the sums and the two table entries of each loop update, in the order of updates
+    loop_inputs: list = field(default_factory=list)
     starts: list = field(default_factory=list)
     cancels: list = field(default_factory=list)
     dropped: list = field(default_factory=list)
@@ -725,6 +738,7 @@ class Block:
     def _loop_write(self, job, cycle, control):
         high = job.pair + 1
         result = loop_update(job.sums, self.table[job.pair], self.table[high], control)
+        self.record.loop_inputs.append((job.sums, self.table[job.pair], self.table[high]))
         bit = 1 << job.pair
         self.lock_flags = self.lock_flags | bit if result.lock else self.lock_flags & ~bit
         if result.entry is not None:

@@ -51,12 +51,16 @@ class Spectrum:
     # samples of X seen through two different paths
     # silent subchannels carry exact zeros, quiet ones only the noise
     # a flat spectrum has the magnitude level in every sample and a random phase, so that the edge
-    # powers of a boundary are the same in every block
-    def __init__(self, impairments, seed, level=2500.0, noise=0.01, silent=(), quiet=(), flat=False):
+    # powers of a boundary are the same in every block; a repeated one draws its samples once and, with no
+    # noise, gives the same frame every time
+    def __init__(self, impairments, seed, level=2500.0, noise=0.01, silent=(), quiet=(), flat=False,
+                 repeated=False):
         self.rng = random.Random(seed)
         self.level = level
         self.noise = noise
         self.flat = flat
+        self.repeated = repeated
+        self.samples = None
         self.silent = set(silent)
         self.quiet = set(quiet)
         self.factors = []
@@ -69,10 +73,14 @@ class Spectrum:
 
     def frame(self):
         scale = self.level / math.sqrt(2)
-        if self.flat:
+        if self.samples is not None:
+            spectrum = self.samples
+        elif self.flat:
             spectrum = [self.level * cmath.exp(2j * math.pi * self.rng.random()) for _ in range(SPECTRUM_BINS)]
         else:
             spectrum = [self._gauss(scale) for _ in range(SPECTRUM_BINS)]
+        if self.repeated:
+            self.samples = spectrum
         words = []
         for s in range(16):
             bins = []
