@@ -94,9 +94,10 @@ Sign-off 09 (release 1.1, the same RTL with clock gates from synthesis and a new
        The gain error is clamped.
      - ``muted``
      - passes in the bench and gatesim of sign-off 05.
-       Pairs 4 and 5 (subchannel 5 muted) and 10 and 11 (subchannel 11 at noise level) are never written.
-       The gain error clamp is not reached in this run.
-       The case now ends with 24 loud frames under the floor F = 0xFFFF, in which one edge power of every boundary lies between 2^31 and F * 65536 and the other above, and no entry is written in them (runs/bench-01.rst).
+       Before frame 73, pairs 4 and 5 (subchannel 5 muted) and 10 and 11 (subchannel 11 at noise level) are never written.
+       The case goes on with 24 loud frames under the floor F = 0xFFFF, in which one edge power of every boundary lies between 2^31 and F * 65536 and the other above, and no entry is written in them (runs/bench-01.rst).
+       It ends with frames in which one edge power of each boundary lies from 2^32 to 2^33 - 1 under F = 0xFFFF, has bits 31 to 16 equal to F or F - 1 under F = 0x01A5, or is 0 under F = 0, on each side (runs/bench-02.rst).
+       The gain error clamp is reached in 20 of its loop updates, 9 of them written.
    * - DR-8
      - minor
      - The start rule gave cycle 256 of frame 6 for pair 14, which an 8-bit frame position never reaches, or which wraps into pair 13's run.

@@ -452,7 +452,7 @@ A dash marks a figure that the run does not give.
      - signoff-12, signoff-10
 
 Three records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database), latency-01 (the timing simulation of the same database) and views-02 (the fast Liberty model of the 6f53b75 build).
-Bench-01 records bench runs on the RTL with deliberate faults, and the vector generator's refusals, rather than a flow run.
+Bench-01 and bench-02 record bench runs on the RTL with deliberate faults, and the vector generator's refusals, rather than a flow run.
 Latency-02 records a build that stopped at the latency check, and signoff-08 also the development builds of e67d801, f3d8537 and d010079.
 Sign-off 03's own views and latency check are in signoff-03, and those of sign-off 05 in signoff-05.
 Every run was made on a machine of the project's kind (AMD EPYC, 15 cores, 47 GiB, Debian 13); from sign-off 06 on, ``make signoff`` records the machine in ``build/scr/reports/machine.txt`` and its run record quotes it.
