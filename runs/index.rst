@@ -450,6 +450,17 @@ A dash marks a figure that the run does not give.
      - 791,782
      - 46.5
      - signoff-12, signoff-10
+   * - sign-off 13, the bench parts of bench-02
+     - eeb7ece (clone, on sign-off 12's build)
+     - whole sign-off, with ECO: SIGNOFF PASS, every stage equal to sign-off 10
+     - -0.009 (extracted, before the ECO); +0.102 after three rounds
+     - 0
+     - -0.040 (fast, before the ECO); +0.050 after three rounds
+     - 0
+     - 0
+     - 791,782
+     - 46.5
+     - signoff-13, signoff-10
 
 Three records are of checks run on a final database rather than of flow runs: views-01 (the hand-off views of sign-off 02's database), latency-01 (the timing simulation of the same database) and views-02 (the fast Liberty model of the 6f53b75 build).
 Bench-01 and bench-02 record bench runs on the RTL with deliberate faults, and the vector generator's refusals, rather than a flow run.

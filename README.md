@@ -99,7 +99,7 @@ Closed:
 
 - specification, interface specification, integration notes and the review table
 - bit-exact reference model and the generated bench vectors, which step every shift value of each loop, settle a chain of 15 gain steps at `kg` = 0, sweep the resets at minimum length over every cycle of both handshakes, hold the table under the highest power floor while one edge power of each boundary lies between 2^31 and the floor, put edge powers on each side from 2^32 to 2^33 - 1 under that floor, at F * 65536 and just below it under F = 0x01A5 and at 0 under F = 0, and meet phase errors of -256, -255, 255 and 256, slope errors of -64, -63, 63 and 64 and gain errors of -256, -255, 255 and 256 under freeze, each before status reads; the generator refuses a case that leaves every output and status read unchanged under a model variant that it names, and each of the 14 RTL faults of the floor and lock rules in `tests/cases` fails the bench (runs/bench-01.rst, runs/bench-02.rst)
-- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 10, 11 and 12; sign-off 12 ran the bench and gatesim with the cases of commit e1e8469 (runs/signoff-12.rst)
+- bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, and 19 of 20 in control logic) pass in CI and in sign-off 10 to 13; sign-off 13 ran the bench and gatesim with the cases of commit eeb7ece (runs/signoff-13.rst)
 - the four mutants that survive change no port, and `make formal` proves each equal to the design (SBY with Yices, since no proof covers a sum wider than 37 bits; 8 of 8 proofs and refusals in 21 min on the committed proofs, on the RTL of commit 2d69ebf; the read enable of `u_hist_le` in functional operation only)
 - the hand-off views are written and checked by `make views`, all from one final database, with a manifest of their SHA-256 and the stage digests of the build; the small views, the manifest and the digests in `views/` are those of sign-off 10, and `[[rebuilt]]` held them equal to the rebuilt ones in sign-off 11; the latency check passes on the final netlist at both corners in `make signoff`
 - the cloned coefficient registers of the release 1.2 build, with their loads and places, are listed in runs/cloned-registers.txt (18)
@@ -121,7 +121,7 @@ It hands out the views of one final database, whose SHA-256 and that of every vi
 Its `make -j2 THREADS=8 signoff` in a clean clone with an empty `build/` and the locked limits beside it (sign-off 11, runs/signoff-11.rst) gave SIGNOFF PASS with every own check passing, the small views, the manifest and the stage digests rebuilt byte for byte equal to those in `views/`, and it wrote the `runs/signoff.csv` that is now committed.
 `signoff run signoff/scr.toml --release` on that build, run once after the make had recorded its figures, gave SIGNOFF PASS (31 passed, the locked limits compared; not applicable: frozen, levels, faults); at the release bars sign-off does not run the kit's extra DRC rules or a density check, and the make's own sign-off ran the extra rules and they passed.
 The commits after the release commit change records, documents, the power breakdown script, and, in commits e1e8469 and eeb7ece, the bench cases `muted` and `small_steps` with their generator and the reference model (runs/bench-01.rst, runs/bench-02.rst); no stage of the flow reads a file that they change.
-Sign-off 12 (runs/signoff-12.rst), the `make signoff` of commit e1e8469 on a machine without AVX-512, gave SIGNOFF PASS (30 passed) with the new cases in its bench and gatesim, every stage equal to the release's digests, and the same `runs/signoff.csv`; no release run was made on it.
+Sign-off 12 (runs/signoff-12.rst), the `make signoff` of commit e1e8469 on a machine without AVX-512, and sign-off 13 (runs/signoff-13.rst), that of commit eeb7ece on the same build, each gave SIGNOFF PASS (30 passed) with the cases of their commit in bench and gatesim, every stage equal to the release's digests, and the same `runs/signoff.csv`; no release run was made on either.
 
 What changed on the way (runs/signoff-10.rst): the first make of the development build stopped at the check of the SDC views at the fast corner, where the new tree had put the reference register of `clk` 9 ps off the mean arrival, and the views now name the register that the constraints take in this build.
 
